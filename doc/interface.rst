@@ -406,7 +406,7 @@ Reserved bits read 0.
      - RO
      - 15:0
      - 0
-     - count of complete lines
+     - count of complete lines, skipped lines included
 
 Handshakes
 ----------
@@ -463,6 +463,13 @@ Requests that meet
      - line writer and the program's window
      - The line writer waits while the next line would overwrite the window
        or an unread line. The FIFO fills and whole lines drop with ``FULL``.
+       The stall request of a FIFO with 4 lines or more is not raised then,
+       so the program runs on to the line wait that moves the window.
+   * - line numbers
+     - a line dropped in one block and kept in another
+     - Each keeps the number that ``pixel_first`` opened. The block that
+       dropped it skips the number and marks the ring position lost, so a
+       line wait selects the same row in every block.
    * - capture sets
      - an ``OUT`` and full capture sets
      - The block requests a stall early enough that an ``OUT`` never issues

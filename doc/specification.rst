@@ -385,6 +385,12 @@ beats set nothing, so ``ORPHAN`` is seen only after a reset. The 16 beats before
 rewinds the write side, which then waits for the next ``pixel_first``. The core
 side therefore only ever sees whole, aligned lines.
 
+Every ``pixel_first`` opens a line number, whether its line is kept or not. The
+write side counts the lines that it drops with ``FULL`` or ``EARLY`` since the
+line that it committed last, and stores the count (8 bits, modulo 256) beside
+the next line that it commits. A beat dropped with ``LONG`` or ``ORPHAN`` opens
+no line and is not counted. The count is cleared by a reset of either side.
+
 Line writer
 -----------
 
@@ -401,6 +407,17 @@ The line writer starts a line only when every macro that received a beat of
 the previous line has reported it written, and the line is complete when all
 eight have reported it. The count of complete lines ``lines`` starts at 0 after a core reset.
 Line ``n`` is written to ring position ``n mod 64``.
+
+Before it starts a line that carries a drop count ``d``, the line writer skips
+``d`` line numbers, one every two cycles and under the same window rule as a
+line. A skipped line counts as complete, writes nothing, and marks its ring
+position lost until a later line is written there. Line ``n`` is therefore the
+``n``-th line to open since the core reset in every block, wherever the drops
+fell, so a line wait selects the same image row across the die and only the
+dropped row is lost. A run of 256 or more dropped lines is counted modulo 256,
+which keeps the ring positions and every block alike. The lines held in the
+FIFO at a reset of the pixel side are not counted, so after a pixel reset the
+blocks select the same rows only if their FIFOs held the same lines.
 
 An operation uses the line store if it is ``STORE``, or if it reads A from
 ``LS``. NOP and ``LUTLD`` never use it.
@@ -611,12 +628,16 @@ PEs, compacted in PE order:
      - ``egress_keep``
    * - header
      - bits 63:0 the output flags (bit ``p`` for PE ``p``), bits 79:64 the
-       line base, bits 127:80 zero
+       line base, bit 80 ``LOST``, bits 127:81 zero
      - all ones
    * - data ``k``
      - stream bytes ``16k`` to ``16k + 15``, byte ``j`` in bits
        ``8j + 7`` to ``8j``, unused bytes zero
      - one bit per valid byte, from bit 0
+
+``LOST`` is 1 when a ring position of the window at issue, lines ``base -
+WINDOW + 1`` to ``base``, is marked lost by a dropped line, so the set's bytes
+may come from an older line.
 
 ``egress_last`` marks the last beat of a set, which is the header itself when
 no PE is flagged. A beat is transferred in a cycle with ``egress_valid`` and

@@ -30,6 +30,9 @@ STORE_LATENCY = 5
 
 ISSUE_LIMIT = 10_000_000
 
+DROP_EARLY = 2
+DROP_COUNT_MODULO = 256
+
 
 class ProgramError(Exception):
     pass
@@ -94,20 +97,69 @@ def decode_operation(word):
     }
 
 
+def number_lines(kept):
+    """Number the lines opened since a core reset.
+
+    kept has one entry per pixel_first, true when the FIFO kept the line. The
+    lines dropped before a kept line skip as many line numbers, counted modulo
+    256, and a skipped number marks its ring position lost. Returns the line
+    number of each opened line (None for a dropped line that no kept line
+    follows yet, or whose number the modulo folded away) and, for each line
+    number, its ring position and lost mark.
+    """
+    numbers = []
+    marks = []
+    run = []
+    for is_kept in kept:
+        if not is_kept:
+            run.append(len(numbers))
+            numbers.append(None)
+            continue
+        skipped = len(run) % DROP_COUNT_MODULO
+        for index in run[len(run) - skipped:]:
+            numbers[index] = len(marks)
+            marks.append((len(marks) % RING_LINES, True))
+        run = []
+        numbers.append(len(marks))
+        marks.append((len(marks) % RING_LINES, False))
+    return numbers, marks
+
+
+def lost_flag(marks, base, window):
+    """LOST bit of a set issued at line base with WINDOW."""
+    window = max(1, window)
+    return int(any(marks[number][1] for number in range(max(0, base - window + 1), base + 1)))
+
+
 class VisionModel:
-    def __init__(self, program, register_writes=(), edges=(0, 0), lines=()):
+    def __init__(self, program, register_writes=(), edges=(0, 0), lines=(), dropped=()):
         self.program = list(program)
         if len(self.program) > 2048:
             raise ProgramError("program larger than the instruction store")
+
+        # Opened lines; a dropped line is cut short by the next pixel_first
         self.lines = [bytes(line) for line in lines]
+        self.dropped = set(dropped)
         for number, line in enumerate(self.lines):
-            if len(line) != LINE_BYTES:
+            if number in self.dropped:
+                if not 0 < len(line) < LINE_BYTES or len(line) % 16:
+                    raise ProgramError(f"dropped ingress line {number} is not 1 to 15 beats")
+            elif len(line) != LINE_BYTES:
                 raise ProgramError(f"ingress line {number} is not 256 bytes")
+        if self.dropped and max(self.dropped) >= len(self.lines) - 1:
+            raise ProgramError("the last ingress line must be kept")
+        numbers, self.marks = number_lines(
+            [index not in self.dropped for index in range(len(self.lines))])
+        self.numbered = [None] * len(self.marks)
+        for index, number in enumerate(numbers):
+            if number is not None and index not in self.dropped:
+                self.numbered[number] = self.lines[index]
         self.west, self.east = edges
 
         # Control registers after the program load
         self.registers = {CTRL: 0, START: 0, LOAD: len(self.program) & 0x7FF,
-                          LUT: 0, WINDOW: 1, DROPS: 0}
+                          LUT: 0, WINDOW: 1,
+                          DROPS: DROP_EARLY if self.dropped else 0}
         for address, data in register_writes:
             self.write_register(address, data)
 
@@ -120,8 +172,9 @@ class VisionModel:
         self.flags = [[0] * PES, [0] * PES]
         self.lut = 0
 
-        # Line store words, None until written
+        # Line store words, None until written, and ring positions of skipped lines
         self.ring = [[None] * SLOTS for _ in range(RING_LINES)]
+        self.ring_lost = [False] * RING_LINES
 
         # Sequencer
         self.base = -1
@@ -153,7 +206,7 @@ class VisionModel:
         if address == FLAGS:
             return int(any(self.flags[0])) | int(any(self.flags[1])) << 1
         if address == LINES:
-            return len(self.lines) & 0xFFFF
+            return len(self.marks) & 0xFFFF
         return self.registers.get(address, 0)
 
     def window(self):
@@ -238,13 +291,19 @@ class VisionModel:
         if opcode == STORE:
             self.read("WR", STORE_LATENCY)
 
-        # Fetch the line-store word
+        # Fetch the line-store word; an OUT of a lost position outputs undefined bytes
         line_word = None
         if reads_line_store or opcode == STORE:
             self.line_store_uses += 1
             position, slot = self.line_store_address()
             line_word = self.ring[position][slot]
-            if reads_line_store and line_word is None:
+            if reads_line_store and self.ring_lost[position]:
+                if opcode != OUT:
+                    raise ProgramError(
+                        f"cycle {self.cycle} pc {self.pc}: operation reads the lost "
+                        f"ring position {position}")
+                line_word = [None] * PES
+            elif reads_line_store and line_word is None:
                 raise ProgramError(
                     f"cycle {self.cycle} pc {self.pc}: line-store word "
                     f"{position}.{slot} read before any write")
@@ -319,13 +378,20 @@ class VisionModel:
         self.out_cycles.append(self.cycle)
         flagged = [pe for pe in range(PES) if self.condition(fields["cond"], pe)]
         stream = [self.operand_a(fields, pe, line_word) for pe in flagged]
-        header = sum(1 << pe for pe in flagged) | (self.base & 0xFFFF) << 64
+        lost = lost_flag(self.marks, self.base, self.window())
+        header = (sum(1 << pe for pe in flagged) | (self.base & 0xFFFF) << 64
+                  | lost << 80)
         self.egress.append((int(not stream), 0xFFFF, header))
+
+        # The data of a set with LOST 1 is undefined, given as None
         for start in range(0, len(stream), 16):
             chunk = stream[start:start + 16]
-            data = sum(byte << 8 * index for index, byte in enumerate(chunk))
             keep = (1 << len(chunk)) - 1
             last = int(start + 16 >= len(stream))
+            if lost:
+                self.egress.append((last, keep, None))
+                continue
+            data = sum(byte << 8 * index for index, byte in enumerate(chunk))
             self.egress.append((last, keep, data))
 
     def step_pointer(self, fields):
@@ -414,12 +480,14 @@ class VisionModel:
 
     def take_line(self):
         line = self.base + 1
-        if line >= len(self.lines):
+        if line >= len(self.marks):
             raise ProgramError(f"pc {self.pc}: WAIT for line {line}, which never arrives")
-        position = line % RING_LINES
-        for slot in range(SLOTS):
-            self.ring[position][slot] = [self.lines[line][4 * pe + slot]
-                                         for pe in range(PES)]
+        position, lost = self.marks[line]
+        self.ring_lost[position] = lost
+        if not lost:
+            for slot in range(SLOTS):
+                self.ring[position][slot] = [self.numbered[line][4 * pe + slot]
+                                             for pe in range(PES)]
         self.base = line
 
     def start_loop(self, index, end, count):
@@ -444,9 +512,9 @@ class VisionModel:
 
     def check_lines(self):
         limit = self.base - self.window() + RING_LINES
-        if len(self.lines) - 1 > limit:
+        if len(self.marks) - 1 > limit:
             raise ProgramError(
-                f"ingress line {len(self.lines) - 1} can never be written "
+                f"ingress line {len(self.marks) - 1} can never be written "
                 f"with base {self.base} and window {self.window()}")
 
     def final_registers(self):

@@ -8,6 +8,8 @@ module egress_packer (
     input  wire [63:0]  capture_flags,
     input  wire         out_issue,
     input  wire [15:0]  out_line,
+    input  wire [5:0]   window,
+    input  wire [63:0]  lines_lost,
     output reg  [127:0] egress_data,
     output reg  [15:0]  egress_keep,
     output reg          egress_last,
@@ -34,11 +36,26 @@ module egress_packer (
             issue_slot <= issue_slot + 2'd1;
     end
 
+    // Find lost ring positions inside the window at issue
+    wire [5:0]    window_lines = (window == 6'd0) ? 6'd1 : window;
+    wire [63:0]   window_lost;
+
+    generate
+        for (i = 0; i < 64; i = i + 1) begin : gen_window
+            wire [5:0] back = out_line[5:0] - i;
+            assign window_lost[i] = lines_lost[i] && (back < window_lines);
+        end
+    endgenerate
+
+    reg  [3:0]    store_lost;
+
     generate
         for (s = 0; s < 4; s = s + 1) begin : gen_line
             always @(posedge clk) begin
-                if (out_issue && (issue_slot == s))
+                if (out_issue && (issue_slot == s)) begin
                     store_line[16*s +: 16] <= out_line;
+                    store_lost[s] <= |window_lost;
+                end
             end
         end
     endgenerate
@@ -153,6 +170,7 @@ module egress_packer (
     wire [15:0]   part_flags = store_flags[16*{select_slot, select_part} +: 16];
     wire [63:0]   set_flags = store_flags[64*select_slot +: 64];
     wire [15:0]   set_line = store_line[16*select_slot +: 16];
+    wire          set_lost = store_lost[select_slot];
 
     reg           count_valid;
     reg           count_header;
@@ -172,7 +190,7 @@ module egress_packer (
         count_header <= select_header;
         count_last <= select_last;
         count_double <= select_double;
-        count_bytes <= select_header ? {48'd0, set_line, set_flags} : part_data;
+        count_bytes <= select_header ? {47'd0, set_lost, set_line, set_flags} : part_data;
         count_flags <= part_flags;
     end
 

@@ -11,6 +11,7 @@ module ingress_fifo (
     input  wire         read_enable,
     output wire [127:0] read_data,
     output wire [3:0]   read_lines,
+    output wire [7:0]   read_drops,
     output wire         read_flush,
     output wire [3:0]   drop_event
 );
@@ -48,6 +49,7 @@ module ingress_fifo (
     wire [3:0]   write_line_gray;
     wire [3:0]   read_line_gray;
     wire [3:0]   drop_toggle;
+    wire [63:0]  line_drops;
     wire         ram_write_enable;
     wire [6:0]   ram_write_address;
     wire [127:0] ram_write_data;
@@ -61,6 +63,7 @@ module ingress_fifo (
         .read_line_gray    (read_line_gray),
         .write_line_gray   (write_line_gray),
         .drop_toggle       (drop_toggle),
+        .line_drops        (line_drops),
         .ram_write_enable  (ram_write_enable),
         .ram_write_address (ram_write_address),
         .ram_write_data    (ram_write_data)
@@ -75,9 +78,11 @@ module ingress_fifo (
         .reset_n          (read_reset_n),
         .write_line_gray  (write_line_gray),
         .drop_toggle      (drop_toggle),
+        .line_drops       (line_drops),
         .read_line_gray   (read_line_gray),
         .read_enable      (read_enable),
         .read_lines       (read_lines),
+        .read_drops       (read_drops),
         .read_flush       (read_flush),
         .drop_event       (drop_event),
         .ram_read_enable  (ram_read_enable),

@@ -9,6 +9,7 @@ module ingress_write (
     input  wire [3:0]   read_line_gray,
     output reg  [3:0]   write_line_gray,
     output reg  [3:0]   drop_toggle,
+    output reg  [63:0]  line_drops,
     output wire         ram_write_enable,
     output wire [6:0]   ram_write_address,
     output wire [127:0] ram_write_data
@@ -112,6 +113,29 @@ module ingress_write (
             write_line_gray <= 4'd0;
         else
             write_line_gray <= write_line ^ (write_line >> 1);
+    end
+
+    // Count the lines dropped since the last commit
+    reg  [7:0]   drop_count;
+
+    wire         line_dropped = drop[DROP_FULL] || drop[DROP_EARLY];
+
+    always @(posedge clk) begin
+        if (!reset_n)
+            drop_count <= 8'd0;
+        else if (commit)
+            drop_count <= 8'd0;
+        else if (line_dropped)
+            drop_count <= drop_count + 8'd1;
+    end
+
+    // Store the count beside the committed line
+    // The entry is written in the same edge as the line pointer, one clk_pix
+    // cycle ahead of the Gray pointer, so it is stable before the read side
+    // can see the line.
+    always @(posedge clk) begin
+        if (commit)
+            line_drops[8*write_line[2:0] +: 8] <= drop_count;
     end
 
     // Toggle one line per drop cause

@@ -6,6 +6,7 @@ module line_writer (
     output wire         read_enable,
     input  wire [127:0] read_data,
     input  wire [3:0]   read_lines,
+    input  wire [7:0]   read_drops,
     input  wire         read_flush,
     input  wire [7:0]   line_written,
     input  wire [15:0]  line_base,
@@ -17,6 +18,7 @@ module line_writer (
     output reg          beat_half,
     output reg  [5:0]   beat_index,
     output reg  [15:0]  lines_complete,
+    output reg  [63:0]  lines_lost,
     output reg          fifo_high
 );
 
@@ -50,7 +52,31 @@ module line_writer (
     reg         sending;
     reg  [3:0]  send_beat;
 
-    wire        start = !line_active && (pending == 8'd0) && (read_lines != 4'd0) && window_open && !window_stale && !read_flush;
+    reg         drops_taken;
+    reg  [7:0]  drops_left;
+
+    wire        head_free = !line_active && (pending == 8'd0) && (read_lines != 4'd0) && !read_flush;
+    wire        take_drops = head_free && !drops_taken;
+    wire        step = head_free && drops_taken && window_open && !window_stale;
+    wire        skip = step && (drops_left != 8'd0);
+    wire        start = step && (drops_left == 8'd0);
+
+    // Take the count of lines dropped ahead of the head line
+    always @(posedge clk) begin
+        if (!reset_n || read_flush)
+            drops_taken <= 1'b0;
+        else if (take_drops)
+            drops_taken <= 1'b1;
+        else if (start)
+            drops_taken <= 1'b0;
+    end
+
+    always @(posedge clk) begin
+        if (take_drops)
+            drops_left <= read_drops;
+        else if (skip)
+            drops_left <= drops_left - 8'd1;
+    end
 
     // Read one beat per cycle
     always @(posedge clk) begin
@@ -134,11 +160,24 @@ module line_writer (
         end
     end
 
+    // Count a skipped line as complete
     always @(posedge clk) begin
         if (!reset_n)
             lines_complete <= 16'd0;
-        else if (complete)
+        else if (complete || skip)
             lines_complete <= lines_complete + 16'd1;
+    end
+
+    // Mark the ring position of a skipped line lost until a line is written there
+    wire [63:0] position = 64'd1 << lines_complete[5:0];
+
+    always @(posedge clk) begin
+        if (!reset_n)
+            lines_lost <= 64'd0;
+        else if (skip)
+            lines_lost <= lines_lost | position;
+        else if (start)
+            lines_lost <= lines_lost & ~position;
     end
 
     // Wait a cycle for the window check of the new line number
@@ -146,7 +185,7 @@ module line_writer (
         if (!reset_n)
             window_stale <= 1'b0;
         else
-            window_stale <= complete;
+            window_stale <= complete || skip;
     end
 
     // Report a FIFO that holds four lines or more while lines can still be written

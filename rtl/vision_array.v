@@ -201,6 +201,7 @@ module vision_array (
     wire         read_enable;
     wire [127:0] read_data;
     wire [3:0]   read_lines;
+    wire [7:0]   read_drops;
     wire         read_flush;
 
     ingress_fifo u_ingress_fifo (
@@ -214,6 +215,7 @@ module vision_array (
         .read_enable  (read_enable),
         .read_data    (read_data),
         .read_lines   (read_lines),
+        .read_drops   (read_drops),
         .read_flush   (read_flush),
         .drop_event   (drop_event)
     );
@@ -225,6 +227,7 @@ module vision_array (
     wire         beat_macro;
     wire         beat_half;
     wire [5:0]   beat_index;
+    wire [63:0]  lines_lost;
 
     line_writer u_line_writer (
         .clk            (clk_core),
@@ -232,6 +235,7 @@ module vision_array (
         .read_enable    (read_enable),
         .read_data      (read_data),
         .read_lines     (read_lines),
+        .read_drops     (read_drops),
         .read_flush     (read_flush),
         .line_written   (line_written),
         .line_base      (line_base),
@@ -243,6 +247,7 @@ module vision_array (
         .beat_half      (beat_half),
         .beat_index     (beat_index),
         .lines_complete (lines_complete),
+        .lines_lost     (lines_lost),
         .fifo_high      (fifo_high)
     );
 
@@ -389,6 +394,8 @@ module vision_array (
         .capture_flags (capture_flags),
         .out_issue     (out_issue),
         .out_line      (out_line),
+        .window        (window),
+        .lines_lost    (lines_lost),
         .egress_data   (egress_data),
         .egress_keep   (egress_keep),
         .egress_last   (egress_last),

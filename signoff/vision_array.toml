@@ -47,6 +47,12 @@ from = ["u_ingress_fifo.u_write.write_line_gray", "u_ingress_fifo.u_read.read_li
 reason = "Gray-coded line pointers of the ingress FIFO, one bit changing for each line"
 
 [[crossing]]
+scheme = "qualified"
+from = ["u_ingress_fifo.u_write.line_drops"]
+to = ["u_ingress_fifo.u_read.read_drops"]
+reason = "drop count stored beside each committed line a clk_pix cycle ahead of its Gray line pointer, taken only for a line that the synchronized pointer shows"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_ingress_fifo.u_write.drop_toggle"]
 reason = "drop events of the ingress FIFO, each a toggle that holds until the next drop"
