@@ -80,7 +80,11 @@
    "+test=ingress_errors",
    "+test=ingress_errors +seed=2",
    "+test=resets",
-   "+test=resets +seed=2 +case=morph"
+   "+test=resets +seed=2 +case=morph",
+   "+test=overrun",
+   "+test=dropped",
+   "+test=dropped +seed=2",
+   "+test=short_resets"
   ]
  },
  "spec": "doc/specification.rst",

@@ -121,3 +121,38 @@ run or flow run that covers it. Bench runs are named by their plusargs
      - minor
      - SRAMs derated 0.87 early and 1.15 late.
      - the constraints, read by the sign-off timing check
+   * - R14
+     - A program with a window of 8 lines that needs 80 cycles a line, fed a
+       line every 64 cycles, fills the ring until the window holds the line
+       writer. The FIFO then passes its threshold, the stall request holds
+       every sequencer short of the line wait that would move the window, and
+       all blocks hang until a reset. A long halt with pixels streaming does
+       the same, because the run command cannot take effect.
+     - serious
+     - The FIFO-threshold request is raised only while the window lets the
+       line writer go on. When the window holds it, the program runs, and
+       lines drop at the ingress with ``FULL``.
+     - ``overrun``
+   * - R15
+     - Two blocks see the same line with nearly full FIFOs. One keeps it and
+       the other drops it, and the second block's next complete line is the
+       following one. From then on the blocks process different rows and
+       every exchange at their seam mixes rows, until a reset. An early
+       ``pixel_first`` in one block does the same.
+     - serious
+     - Every ``pixel_first`` opens a line number. The write side stores the
+       count of dropped lines beside the next committed line, and the line
+       writer skips that many numbers and marks their ring positions lost.
+       The header bit ``LOST`` shows a set whose window holds a lost line.
+     - ``dropped``
+   * - R16
+     - A core reset shorter than one ``clk_reg`` period clears the register
+       side's toggle and held fields only at the next ``clk_reg`` edge. A core
+       side that leaves reset before that edge sees the old toggle and makes
+       the last access again.
+     - serious
+     - The core side of the register port stays in reset until the register
+       side has left reset, through a three-stage synchronizer, so the
+       register side has been clocked in reset first. The same holds for the
+       ingress FIFO.
+     - ``short_resets``

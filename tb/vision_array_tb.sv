@@ -9,7 +9,8 @@ module vision_array_tb;
   localparam int PIXEL_MAX = 8192;
   localparam int EGRESS_MAX = 8192;
   localparam int REGS_MAX = 64;
-  localparam int TAG_MAX = 256;
+  localparam int TAG_MAX = 4096;
+  localparam int NUMBER_MAX = 4096;
 
   // Register numbers
   localparam logic [7:0] REG_CTRL = 8'h00;
@@ -64,6 +65,15 @@ module vision_array_tb;
   // Pixel feeding of a case
   localparam int PIXELS_PREFILL = 0;
   localparam int PIXELS_STREAM = 1;
+
+  // Fate of an opened line as the testbench knows it
+  localparam int LINE_UNKNOWN = 0;
+  localparam int LINE_KEPT = 1;
+  localparam int LINE_DROPPED = 2;
+  localparam int LINE_MAYBE = 3;
+
+  // Pixel cycles after a reset release in which a pixel_first may or may not be taken
+  localparam int RESET_SETTLE = 6;
 
   // Clocks and resets
   logic clk_core = 1'b0;
@@ -319,22 +329,31 @@ module vision_array_tb;
     end
   end
 
-  // Pixel source
-  logic [129:0] pixel_queue[$];
+  // Pixel source; an entry holds the tag of its line, valid, first and the data
+  logic [161:0] pixel_queue[$];
   int pixel_pushed = 0;
   int pixel_popped = 0;
+  int pixel_tag_driven = -1;
+  bit core_reset_event = 1'b0;
+  bit pixel_reset_event = 1'b0;
+
+  always @(negedge rst_core_n) core_reset_event = 1'b1;
+  always @(negedge rst_pix_n) pixel_reset_event = 1'b1;
 
   always @(posedge clk_pix) begin
-    logic [129:0] entry;
+    logic [161:0] entry;
+    watch_pixel_port();
     if (pixel_queue.size() > 0) begin
       entry = pixel_queue.pop_front();
       pixel_valid <= entry[129];
       pixel_first <= entry[128];
       pixel_data <= entry[127:0];
+      pixel_tag_driven = int'(entry[161:130]);
       pixel_popped++;
     end else begin
       pixel_valid <= 1'b0;
       pixel_first <= 1'b0;
+      pixel_tag_driven = -1;
     end
   end
 
@@ -358,6 +377,202 @@ module vision_array_tb;
   bit tag_may [TAG_MAX];
   bit tag_must [TAG_MAX];
   bit tag_seen [TAG_MAX];
+  bit tag_lost_seen [TAG_MAX];
+  int tag_number [TAG_MAX];
+  bit tag_set_lost = 1'b0;
+  int tag_lost_sets = 0;
+  int tag_numbered_sets = 0;
+  int tag_window_low = 1;
+  int tag_window_high = 1;
+
+  // Opened-line numbering, kept from the first pixel_first after each core reset. After a pixel reset the
+  // lines that the FIFO held are lost uncounted, so the numbering is marked unknown, the lines opened from
+  // then on are held in a pending list, and the first set that shows one of them fixes their numbers.
+  int number_tag [NUMBER_MAX];
+  int number_state [NUMBER_MAX];
+  int number_next = 0;
+  bit number_known = 1'b1;
+  int pending_tag [$];
+  int pending_state [$];
+  bit open_pending = 1'b0;
+  int open_index = -1;
+  int open_beats = 0;
+  int pixel_quiet = 0;
+
+  function automatic int tag_state(input int tag);
+    if (tag < 0 || tag >= TAG_MAX) return LINE_MAYBE;
+    if (!tag_may[tag]) return LINE_DROPPED;
+    if (tag_must[tag]) return LINE_KEPT;
+    return LINE_MAYBE;
+  endfunction
+
+  function automatic void restart_numbering();
+    number_next = 0;
+    number_known = 1'b1;
+    pending_tag.delete();
+    pending_state.delete();
+    open_index = -1;
+  endfunction
+
+  function automatic void lose_numbering();
+    number_known = 1'b0;
+    pending_tag.delete();
+    pending_state.delete();
+    open_index = -1;
+  endfunction
+
+  function automatic void open_line(input int tag);
+    if (number_known) begin
+      if (number_next >= NUMBER_MAX) begin
+        fail("testbench: out of line numbers");
+        return;
+      end
+      number_tag[number_next] = tag;
+      number_state[number_next] = tag_state(tag);
+      if (tag >= 0 && tag < TAG_MAX) tag_number[tag] = number_next;
+      open_pending = 1'b0;
+      open_index = number_next;
+      number_next++;
+    end else begin
+      pending_tag.push_back(tag);
+      pending_state.push_back(tag_state(tag));
+      open_pending = 1'b1;
+      open_index = pending_tag.size() - 1;
+    end
+  endfunction
+
+  // Follow the lines that the write side opens, as it samples the port
+  function automatic void watch_pixel_port();
+    if (!rst_core_n || core_reset_event) begin
+      core_reset_event = 1'b0;
+      pixel_reset_event = 1'b0;
+      restart_numbering();
+      pixel_quiet = 0;
+    end else if (!rst_pix_n || pixel_reset_event) begin
+      pixel_reset_event = 1'b0;
+      lose_numbering();
+      pixel_quiet = 0;
+    end else begin
+      if (pixel_quiet < 1000) pixel_quiet++;
+      if (pixel_valid === 1'b1 && pixel_first === 1'b1) begin
+        if (open_index >= 0 && open_beats < line_beats) begin
+          if (open_pending) pending_state[open_index] = LINE_DROPPED;
+          else number_state[open_index] = LINE_DROPPED;
+        end
+        if (pixel_quiet <= RESET_SETTLE && number_known) lose_numbering();
+        open_line(pixel_tag_driven);
+        open_beats = 1;
+      end else if (pixel_valid === 1'b1 && open_index >= 0) begin
+        open_beats++;
+      end
+    end
+  endfunction
+
+  // Give numbers to the pending lines from the first one seen, opened line k0 shown at line base
+  function automatic void resync_numbering(input int base, input int k0);
+    int first;
+    int number;
+    first = base - k0;
+    for (int i = k0; i < pending_tag.size(); i++) begin
+      number = first + i;
+      if (number >= NUMBER_MAX) break;
+      number_tag[number] = pending_tag[i];
+      number_state[number] = pending_state[i];
+      if (pending_tag[i] >= 0 && pending_tag[i] < TAG_MAX) tag_number[pending_tag[i]] = number;
+    end
+    number_next = first + pending_tag.size();
+    if (open_pending && open_index >= k0) open_index = first + open_index;
+    else if (open_pending) open_index = -1;
+    open_pending = 1'b0;
+    pending_tag.delete();
+    pending_state.delete();
+    number_known = 1'b1;
+    note($sformatf("line numbering after the pixel reset: opened line %0d since then is line %0d", k0, base));
+  endfunction
+
+  // Check the LOST bit of a set against the fates of the lines in its window. With the window changing,
+  // LOST 1 is checked against the larger window and LOST 0 against the smaller one.
+  function automatic void check_lost_bit(input int base, input bit lost);
+    int low;
+    int dropped;
+    bit all_kept;
+    if (!number_known) return;
+    if (base >= number_next) begin
+      fail($sformatf("set with line base %0d, but only %0d lines opened since the core reset", base, number_next));
+      return;
+    end
+    dropped = -1;
+    low = base - tag_window_low + 1;
+    for (int n = low < 0 ? 0 : low; n <= base; n++) if (number_state[n] == LINE_DROPPED) dropped = n;
+    all_kept = 1'b1;
+    low = base - tag_window_high + 1;
+    for (int n = low < 0 ? 0 : low; n <= base; n++) if (number_state[n] != LINE_KEPT) all_kept = 1'b0;
+    if (lost && all_kept)
+      fail($sformatf("set with line base %0d has LOST 1, but lines %0d to %0d were all kept", base,
+                     low < 0 ? 0 : low, base));
+    if (!lost && dropped >= 0)
+      fail($sformatf("set with line base %0d has LOST 0, but line %0d of its window (tag %0d) was dropped", base,
+                     dropped, number_tag[dropped]));
+    if (tag_window_low != tag_window_high) return;
+
+    // Learn the fates that only timing decided
+    if (!lost) begin
+      for (int n = low < 0 ? 0 : low; n <= base; n++) if (number_state[n] == LINE_MAYBE) number_state[n] = LINE_KEPT;
+    end else if (tag_window_low == 1 && number_state[base] == LINE_MAYBE) begin
+      number_state[base] = LINE_DROPPED;
+    end
+  endfunction
+
+  // Full tag of a line from its tag byte, the first candidate after the last tag seen
+  function automatic int tag_from_byte(input logic [7:0] tag_byte_seen);
+    return tag_last + 1 + int'(8'(tag_byte_seen - 8'(tag_last + 1)));
+  endfunction
+
+  // Tag of the line shown by a set with LOST 0, which must be the opened line numbered by its line base
+  function automatic int set_line_tag(input int base, input logic [7:0] tag_byte_seen);
+    int tag;
+    int shown;
+    if (!number_known) begin
+      foreach (pending_tag[i]) begin
+        if (8'(pending_tag[i]) == tag_byte_seen && pending_tag[i] > tag_last) begin
+          tag = pending_tag[i];
+          resync_numbering(base, i);
+          return tag;
+        end
+      end
+      if (base < number_next && 8'(number_tag[base]) == tag_byte_seen) return number_tag[base];
+      fail($sformatf("set with line base %0d shows tag byte %02h, which is neither line %0d nor a line opened since the pixel reset",
+                     base, tag_byte_seen, base));
+      return tag_from_byte(tag_byte_seen);
+    end
+    if (base >= number_next) return tag_from_byte(tag_byte_seen);
+    tag = number_tag[base];
+    if (8'(tag) == tag_byte_seen) return tag;
+    shown = -1;
+    for (int n = base - 80; n < base + 80; n++) begin
+      if (n >= 0 && n < number_next && 8'(number_tag[n]) == tag_byte_seen && shown < 0) shown = n;
+    end
+    fail($sformatf("set with line base %0d and LOST 0 shows opened line %0d (tag byte %02h), expected line %0d (tag %0d)%s",
+                   base, shown, tag_byte_seen, base, tag,
+                   shown >= 0 ? $sformatf(": the rows are shifted by %0d lines", shown - base) : ""));
+    return tag_from_byte(tag_byte_seen);
+  endfunction
+
+  // Line base reached past the line of a tag, which counts when its sets had LOST 1
+  function automatic bit line_passed(input int tag);
+    int number;
+    if (tag < 0 || tag >= TAG_MAX || egress_mode != EGRESS_TAGS) return 1'b0;
+    number = tag_number[tag];
+    return number >= 0 && tag_base + tag_sets / tag_outs > number;
+  endfunction
+
+  // Expected LINES: every opened line up to the last one that was not dropped, skipped lines included
+  function automatic int expected_line_count();
+    int number;
+    number = number_next - 1;
+    while (number >= 0 && number_state[number] == LINE_DROPPED) number--;
+    return number + 1;
+  endfunction
 
   // Byte of column c in the line tagged t; column 0 holds the tag
   function automatic logic [7:0] tag_byte(input int tag, input int column);
@@ -382,7 +597,9 @@ module vision_array_tb;
       return;
     end
     expected = expected_egress[egress_count];
-    if ({last, keep, data} !== expected[144:0])
+
+    // Bit 145 marks a data beat whose bytes are undefined, from a set with LOST 1
+    if (expected[145] ? {last, keep} !== expected[144:128] : {last, keep, data} !== expected[144:0])
       fail($sformatf("egress beat %0d (set %0d, beat %0d of set): expected %s, got %s", egress_count, egress_sets,
                      egress_set_beat, beat_text(expected[144], expected[143:128], expected[127:0]),
                      beat_text(last, keep, data)));
@@ -391,34 +608,48 @@ module vision_array_tb;
   function automatic void check_tag_beat(input logic last, input logic [15:0] keep, input logic [127:0] data);
     int slot;
     int beat;
-    logic [15:0] base;
+    int base;
     logic [127:0] expected;
     slot = tag_sets % tag_outs;
+    base = tag_base + tag_sets / tag_outs;
     if (tag_beat == 0) begin
-      base = 16'(tag_base + tag_sets / tag_outs);
-      if (last !== 1'b0 || keep !== 16'hffff || data !== {48'h0, base, 64'hffff_ffff_ffff_ffff})
-        fail($sformatf("tag set %0d header: expected base %04h and all flags, got %s", tag_sets, base,
+      if (last !== 1'b0 || keep !== 16'hffff || data[127:81] !== '0 || data[80] === 1'bx ||
+          data[79:0] !== {16'(base), 64'hffff_ffff_ffff_ffff})
+        fail($sformatf("tag set %0d header: expected base %04h and all flags, got %s", tag_sets, 16'(base),
                        beat_text(last, keep, data)));
+      tag_set_lost = data[80] === 1'b1;
+      if (tag_set_lost) tag_lost_sets++;
+      else if (number_known && base < number_next) tag_numbered_sets++;
+      check_lost_bit(base, tag_set_lost);
+      if (tag_set_lost && number_known && base < number_next && number_tag[base] >= 0 && number_tag[base] < TAG_MAX)
+        tag_lost_seen[number_tag[base]] = 1'b1;
       tag_beat = 1;
       return;
     end
     beat = tag_beat - 1;
-    if (slot == 0 && beat == 0) begin
-      tag_current = int'(data[7:0]);
-      if (tag_current <= tag_last)
-        fail($sformatf("line tag %0d after tag %0d: lines out of order or repeated", tag_current, tag_last));
-      else if (tag_current >= tag_next)
-        fail($sformatf("line tag %0d was never sent", tag_current));
-      else if (!tag_may[tag_current])
-        fail($sformatf("line tag %0d came out but the line was dropped at ingress", tag_current));
-      tag_seen[tag_current] = 1'b1;
-      if (tag_current > tag_last) tag_last = tag_current;
+
+    // Data of a set with LOST 1 may come from an older line
+    if (tag_set_lost) begin
+      if (last !== (beat == 3) || keep !== 16'hffff)
+        fail($sformatf("set with LOST 1 at base %0d, data beat %0d: %s", base, beat, beat_text(last, keep, data)));
+    end else begin
+      if (slot == 0 && beat == 0) begin
+        tag_current = set_line_tag(base, data[7:0]);
+        if (tag_current <= tag_last)
+          fail($sformatf("line tag %0d after tag %0d: lines out of order or repeated", tag_current, tag_last));
+        else if (tag_current >= tag_next)
+          fail($sformatf("line tag %0d was never sent", tag_current));
+        else if (!tag_may[tag_current])
+          fail($sformatf("line tag %0d came out but the line was dropped at ingress", tag_current));
+        if (tag_current > 0 && tag_current < TAG_MAX) tag_seen[tag_current] = 1'b1;
+        if (tag_current > tag_last) tag_last = tag_current;
+      end
+      expected = '0;
+      for (int j = 0; j < beat_bytes; j++) expected[8 * j +: 8] = tag_byte(tag_current, 4 * (16 * beat + j) + slot);
+      if (last !== (beat == 3) || keep !== 16'hffff || data !== expected)
+        fail($sformatf("tag %0d slot %0d data beat %0d: expected data %032h, got %s", tag_current, slot, beat,
+                       expected, beat_text(last, keep, data)));
     end
-    expected = '0;
-    for (int j = 0; j < beat_bytes; j++) expected[8 * j +: 8] = tag_byte(tag_current, 4 * (16 * beat + j) + slot);
-    if (last !== (beat == 3) || keep !== 16'hffff || data !== expected)
-      fail($sformatf("tag %0d slot %0d data beat %0d: expected data %032h, got %s", tag_current, slot, beat,
-                     expected, beat_text(last, keep, data)));
     if (beat == 3) begin
       tag_beat = 0;
       tag_sets++;
@@ -437,6 +668,7 @@ module vision_array_tb;
   longint start_cycle = 0;
   longint last_stall_rise = 0;
   logic stall_out_before = 1'b1;
+  bit monitor_set_lost = 1'b0;
 
   always @(posedge clk_core) begin
     cycle++;
@@ -455,9 +687,11 @@ module vision_array_tb;
         if ($isunknown({instr_ready, instr_credit, array_stall_out, egress_valid}))
           fail("X on instr_ready, instr_credit, array_stall_out or egress_valid");
         if ($isunknown({exchange_west_out, exchange_east_out})) fail("X on an exchange output");
-        if (egress_valid === 1'b1 && $isunknown({egress_last, egress_keep, egress_data}))
+        if (egress_valid === 1'b1 && (egress_set_beat != 0 && monitor_set_lost ? $isunknown({egress_last, egress_keep}) :
+                                      $isunknown({egress_last, egress_keep, egress_data})))
           fail("X on an egress beat");
-        if (!run_written && array_stall_out !== 1'b1) fail("array_stall_out fell before RUN was written");
+        if (!run_written && array_stall_out !== 1'b1 && stall_out_before === 1'b1)
+          fail("array_stall_out fell before RUN was written");
       end
 
       // Valid held and beat stable until taken
@@ -475,11 +709,14 @@ module vision_array_tb;
         case (egress_mode)
           EGRESS_COMPARE: compare_beat(egress_last, egress_keep, egress_data);
           EGRESS_TAGS: check_tag_beat(egress_last, egress_keep, egress_data);
-          EGRESS_NONE: fail($sformatf("egress beat while no output is due: %s",
-                                      beat_text(egress_last, egress_keep, egress_data)));
+          EGRESS_NONE: if (egress_set_beat == 0) fail($sformatf("egress set while no output is due, header %s",
+                                                            beat_text(egress_last, egress_keep, egress_data)));
           default: ;
         endcase
-        if (egress_set_beat == 0) header_cycles.push_back(cycle);
+        if (egress_set_beat == 0) begin
+          header_cycles.push_back(cycle);
+          monitor_set_lost = egress_data[80] === 1'b1;
+        end
         egress_count++;
         if (egress_last === 1'b1) begin
           egress_set_beat = 0;
@@ -514,6 +751,8 @@ module vision_array_tb;
   int request_waited = 0;
   int reg_settle = 0;
   int reg_acks = 0;
+  int toggle_accesses = 0;
+  logic [31:0] toggle_read = '0;
   bit reg_decoy = 1'b0;
   logic [7:0] reg_decoy_address = '0;
 
@@ -531,6 +770,7 @@ module vision_array_tb;
       end
       if (reg_ack === 1'b1) begin
         reg_acks++;
+        toggle_accesses++;
         if (request_state != REQUEST_WAIT) fail("reg_ack without a pending request");
       end
       case (request_state)
@@ -649,6 +889,8 @@ module vision_array_tb;
     #(core_period_ns * 0.3);
     rst_core_n = 1'b0;
     clear_link();
+    tag_window_low = 1;
+    tag_window_high = 1;
     if (egress_mode == EGRESS_TAGS) begin
       tag_sets = 0;
       tag_beat = 0;
@@ -668,6 +910,13 @@ module vision_array_tb;
     repeat (cycles) @(posedge clk_pix);
     #1.7;
     rst_pix_n = 1'b1;
+  endtask
+
+  // Write WINDOW while no set is in flight, and check LOST against it
+  task automatic set_window(input int lines);
+    reg_write_word(REG_WINDOW, 32'(lines));
+    tag_window_low = lines == 0 ? 1 : lines;
+    tag_window_high = tag_window_low;
   endtask
 
   // Link loading
@@ -890,7 +1139,8 @@ module vision_array_tb;
     pixel_lines = 0;
     while (16 * pixel_lines < PIXEL_MAX && !case_pixels[16 * pixel_lines][132]) pixel_lines++;
     for (int i = 0; i < 16 * pixel_lines; i++) begin
-      if (case_pixels[i][132] || case_pixels[i][131:129] != 3'b000 || case_pixels[i][128] != (i % 16 == 0))
+      if (case_pixels[i][132] || case_pixels[i][131:130] != 2'b00 || case_pixels[i][128] != (i % 16 == 0) ||
+          (case_pixels[i][129] && i % 16 == 0))
         fail($sformatf("%spixels.hex entry %0d is not beat %0d of a 16-beat line", folder, i, i % 16));
     end
     if (case_edges[0][16] || case_edges[1][16]) fail({folder, "edges.hex needs two entries"});
@@ -904,14 +1154,14 @@ module vision_array_tb;
   endtask
 
   // Pixel lines
-  function automatic void push_beat(input bit first, input logic [127:0] data);
-    pixel_queue.push_back({1'b1, first, data});
+  function automatic void push_beat(input bit first, input logic [127:0] data, input int tag);
+    pixel_queue.push_back({32'(tag), 1'b1, first, data});
     pixel_pushed++;
   endfunction
 
   function automatic void push_idle(input int count);
     repeat (count) begin
-      pixel_queue.push_back({2'b00, 128'h0});
+      pixel_queue.push_back({32'hffff_ffff, 2'b00, 128'h0});
       pixel_pushed++;
     end
   endfunction
@@ -938,9 +1188,11 @@ module vision_array_tb;
   int pixel_gap_max = 0;
   bit pixel_beat_gaps = 1'b0;
 
+  // Entries with bit 129 are not sent, so the next pixel_first drops the line with EARLY
   task automatic push_case_line(input int line);
     for (int beat = 0; beat < line_beats; beat++) begin
-      push_beat(case_pixels[16 * line + beat][128], case_pixels[16 * line + beat][127:0]);
+      if (case_pixels[16 * line + beat][129]) continue;
+      push_beat(case_pixels[16 * line + beat][128], case_pixels[16 * line + beat][127:0], -1);
       if (pixel_beat_gaps && beat < 15 && random_range(0, 3) == 0) push_idle(random_range(1, 3));
     end
     if (pixel_gap_max > 0) push_idle(random_range(0, pixel_gap_max));
@@ -967,12 +1219,13 @@ module vision_array_tb;
     end
     tag_may[tag] = may;
     tag_must[tag] = must;
+    tag_number[tag] = -1;
     return tag;
   endfunction
 
   // Push a tagged line of a given length; with_first 0 sends beats without pixel_first
   function automatic void push_tag_line(input int tag, input int beats, input bit with_first);
-    for (int beat = 0; beat < beats; beat++) push_beat(with_first && beat == 0, tag_beat_data(tag, beat));
+    for (int beat = 0; beat < beats; beat++) push_beat(with_first && beat == 0, tag_beat_data(tag, beat), tag);
   endfunction
 
   function automatic int push_clean_line(input bit must, input int gap);
@@ -986,7 +1239,7 @@ module vision_array_tb;
   task automatic wait_tag_body(input int tag, input int max_cycles, input string what);
     int waited;
     waited = 0;
-    while (tag_last < tag) begin
+    while (tag_last < tag && !line_passed(tag)) begin
       @(posedge clk_core);
       waited++;
       if (waited > max_cycles) begin
@@ -995,7 +1248,7 @@ module vision_array_tb;
         return;
       end
     end
-    if (!tag_seen[tag]) fail($sformatf("%s: line tag %0d was skipped", what, tag));
+    if (!tag_seen[tag] && !tag_lost_seen[tag]) fail($sformatf("%s: line tag %0d was skipped", what, tag));
   endtask
 
   task automatic reset_tags();
@@ -1003,18 +1256,24 @@ module vision_array_tb;
       tag_may[i] = 1'b0;
       tag_must[i] = 1'b0;
       tag_seen[i] = 1'b0;
+      tag_lost_seen[i] = 1'b0;
+      tag_number[i] = -1;
     end
     tag_sets = 0;
     tag_beat = 0;
     tag_base = 0;
     tag_last = 0;
     tag_next = 1;
+    tag_lost_sets = 0;
+    tag_numbered_sets = 0;
   endtask
 
   task automatic check_tags_done(input string what);
     for (int i = 0; i < tag_next; i++) begin
-      if (tag_must[i] && !tag_seen[i]) fail($sformatf("%s: line tag %0d never came out", what, i));
+      if (tag_must[i] && !tag_seen[i] && !tag_lost_seen[i]) fail($sformatf("%s: line tag %0d never came out", what, i));
     end
+    note($sformatf("%s: %0d sets with LOST 1, %0d sets with LOST 0 checked against the line numbers", what,
+                   tag_lost_sets, tag_numbered_sets));
   endtask
 
   // Read DROPS, then clear what it holds
@@ -1028,20 +1287,21 @@ module vision_array_tb;
     if (drops !== 32'h0) fail($sformatf("%s: DROPS %08h after clearing", what, drops));
   endtask
 
-  // Program of the tagged runs: per line, WAIT and one OUT of each slot of the new line
-  task automatic load_tag_program(input int iterations);
-    link_queue.push_back(loop_word(0, 6, iterations - 1));
+  // Program of the tagged runs: per line, WAIT, optional NOPs and one OUT of each slot of the new line
+  task automatic load_tag_program(input int iterations, input int nops);
+    link_queue.push_back(loop_word(0, nops > 0 ? 7 : 6, iterations - 1));
     link_queue.push_back(control(CONTROL_WAIT, '0));
     link_queue.push_back(setls_word(0, 0));
+    if (nops > 0) link_queue.push_back(count_word(CONTROL_NOPS, nops - 1));
     repeat (4) link_queue.push_back(operation(OP_OUT, 0, 0, SOURCE_LS, 0, 0, 0, 1, 0));
     link_queue.push_back(control(CONTROL_HALT, '0));
     reg_write_word(REG_LOAD, 32'd0);
     link_go = 1'b1;
-    wait_link_done(8, 0);
+    wait_link_done(nops > 0 ? 9 : 8, 0);
   endtask
 
   task automatic start_tag_program(input int iterations);
-    load_tag_program(iterations);
+    load_tag_program(iterations, 0);
     reg_write_word(REG_START, 32'd0);
     tag_sets = 0;
     tag_beat = 0;
@@ -1589,7 +1849,7 @@ module vision_array_tb;
   // Random stall requests of the other blocks; results must not change
   task automatic test_stalls();
     string cases [$];
-    cases = '{"kernel", "morph", "ops", "egress_many", "linestore_heavy", "workload"};
+    cases = '{"kernel", "morph", "ops", "egress_many", "linestore_heavy", "workload", "dropped_lines"};
     stall_percent = 30;
     ready_mode = READY_RANDOM;
     pixel_gap_max = 40;
@@ -1626,12 +1886,12 @@ module vision_array_tb;
     logic [31:0] lines;
     waited = 0;
     stalled = 0;
-    while (tag_last < tag && waited < max_cycles) begin
+    while (tag_last < tag && !line_passed(tag) && waited < max_cycles) begin
       @(posedge clk_core);
       waited++;
       if (array_stall_out === 1'b1) stalled++;
     end
-    if (tag_last < tag) begin
+    if (tag_last < tag && !line_passed(tag)) begin
       reg_read_word(REG_STATUS, status);
       reg_read_word(REG_LINES, lines);
       fail({$sformatf("%s: no line consumed past tag %0d within %0d cycles after the overflow (last tag %0d), ",
@@ -1752,14 +2012,16 @@ module vision_array_tb;
     note("ingress: FIFO overflow while the program is paused");
     reg_write_word(REG_CTRL, 32'd0);
     core_cycles(100);
-    reg_write_word(REG_WINDOW, 32'd60);
+    set_window(60);
     overflow_ingress("paused program", 14, 4, 2);
     run_written = 1'b1;
     reg_write_word(REG_CTRL, 32'd1);
     expect_progress("paused program", tag + 12, 20000);
+    tag_window_low = 1;
     reg_write_word(REG_WINDOW, 32'd1);
     repeat (2) tag = push_clean_line(1'b1, 6);
     wait_tag(tag, 20000, "after the overflow");
+    tag_window_high = 1;
     check_drops(32'h0, "after the overflow");
     check_tags_done("ingress errors");
   endtask
@@ -1918,6 +2180,318 @@ module vision_array_tb;
     check_tags_done("resets");
   endtask
 
+  // Back-to-back lines while stream_lines is set
+  bit stream_lines = 1'b0;
+
+  always @(posedge clk_pix) begin
+    if (stream_lines && pixel_queue.size() < 20) void'(push_clean_line(1'b0, 0));
+  end
+
+  // Lines cut short by the next pixel_first, so each drops with EARLY
+  function automatic void push_early_lines(input int count, input int max_beats);
+    repeat (count) push_tag_line(new_tag(1'b0, 1'b0), random_range(1, max_beats), 1'b1);
+  endfunction
+
+  // Read DROPS while lines stream, so new drops may set it again at once after the clear
+  task automatic expect_full_drops(input string what);
+    logic [31:0] drops;
+    reg_read_word(REG_DROPS, drops);
+    if (drops !== DROP_FULL) fail($sformatf("%s: DROPS expected 1 (FULL), got %08h", what, drops));
+    else note($sformatf("%s: DROPS 1", what));
+    reg_write_word(REG_DROPS, drops);
+  endtask
+
+  task automatic pause_program();
+    reg_write_word(REG_CTRL, 32'd0);
+    core_cycles(100);
+  endtask
+
+  task automatic resume_program();
+    run_written = 1'b1;
+    reg_write_word(REG_CTRL, 32'd1);
+  endtask
+
+  // Wait until the program has output the sets of a number of further line bases
+  task automatic expect_sets(input string what, input int bases, input int max_cycles);
+    int target;
+    int waited;
+    int stalled;
+    logic [31:0] status;
+    logic [31:0] lines;
+    target = tag_sets + bases * tag_outs;
+    waited = 0;
+    stalled = 0;
+    while (tag_sets < target && waited < max_cycles) begin
+      @(posedge clk_core);
+      waited++;
+      if (array_stall_out === 1'b1) stalled++;
+    end
+    reg_read_word(REG_STATUS, status);
+    reg_read_word(REG_LINES, lines);
+    if (tag_sets < target)
+      fail($sformatf("%s: %0d of %0d line bases output within %0d cycles, array_stall_out 1 in %0d of them, STATUS %08h, LINES %0d",
+                     what, bases - (target - tag_sets) / tag_outs, bases, max_cycles, stalled, status, lines[15:0]));
+    else
+      note($sformatf("%s: %0d line bases in %0d cycles, array_stall_out 1 in %0d of them, STATUS %08h, LINES %0d", what,
+                     bases, waited, stalled, status, lines[15:0]));
+  endtask
+
+  // LINES counts every line opened up to the last kept one, and the program waits past the last of them
+  task automatic check_numbering(input string what);
+    logic [31:0] lines;
+    logic [31:0] status;
+    int expected;
+    wait_pixels_sent();
+    core_cycles(200);
+    expected = expected_line_count();
+    reg_read_word(REG_LINES, lines);
+    reg_read_word(REG_STATUS, status);
+    if (lines[15:0] !== 16'(expected))
+      fail($sformatf("%s: LINES %0d, expected %0d, the lines opened up to the last kept one, skipped lines included", what,
+                     lines[15:0], expected));
+    else if (status[31:16] !== 16'(expected - 1))
+      fail($sformatf("%s: STATUS %08h, expected line base %0d", what, status, expected - 1));
+    else
+      note($sformatf("%s: LINES %0d, %0d lines opened", what, expected, number_next));
+  endtask
+
+  // A program slower than back-to-back lines at WINDOW 8, then a pause and a halt with lines streaming
+  task automatic test_overrun();
+    logic [31:0] status;
+    int waited;
+    ready_mode = READY_RANDOM;
+    reset_core(6);
+    wait_instr_ready();
+    reset_tags();
+    set_window(8);
+    load_tag_program(130, 70);
+    reg_write_word(REG_START, 32'd0);
+    tag_sets = 0;
+    tag_beat = 0;
+    tag_base = 0;
+    tag_outs = 4;
+    egress_mode = EGRESS_TAGS;
+    resume_program();
+
+    note("overrun: program paused at its first line wait for 5 us of back-to-back lines");
+    pause_program();
+    stream_lines = 1'b1;
+    core_cycles(4000);
+    reg_expect(REG_LINES, 32'd56, "overrun, paused: the window holds the line writer at line 56");
+    expect_full_drops("overrun, paused");
+    resume_program();
+    expect_sets("overrun, after the pause", 30, 4000);
+
+    note("overrun: 77 cycles a line against lines every 64 cycles");
+    expect_sets("overrun, program slower than the lines", 40, 5000);
+    expect_full_drops("overrun, program slower than the lines");
+
+    note("overrun: halt with lines streaming");
+    waited = 0;
+    forever begin
+      reg_read_word(REG_STATUS, status);
+      if (status[1]) break;
+      waited++;
+      if (waited > 200) begin
+        fail($sformatf("overrun: program did not halt, STATUS %08h", status));
+        break;
+      end
+    end
+    core_cycles(4000);
+    expect_full_drops("overrun, halted");
+    reg_write_word(REG_START, 32'd0);
+    resume_program();
+    expect_sets("overrun, after the restart", 30, 4000);
+    stream_lines = 1'b0;
+    drain_tag_program(100000, "overrun");
+    reg_read_word(REG_DROPS, status);
+    reg_write_word(REG_DROPS, status);
+    check_tags_done("overrun");
+  endtask
+
+  // Dropped lines keep their numbers: EARLY and FULL drops in runs of 1, several and over 64
+  task automatic test_dropped();
+    int tag;
+    note("dropped: vector case with EARLY lines, prefilled and streamed");
+    ready_mode = READY_RANDOM;
+    run_case("dropped_lines", PIXELS_PREFILL);
+    pixel_gap_max = 20;
+    run_case("dropped_lines", PIXELS_STREAM);
+    pixel_gap_max = 0;
+    reset_core(6);
+    wait_instr_ready();
+    reset_tags();
+    start_tag_program(3000);
+    repeat (2) tag = push_clean_line(1'b1, 6);
+    wait_tag(tag, 20000, "dropped, clean lines");
+    check_numbering("dropped, clean lines");
+
+    note("dropped: one EARLY line, WINDOW 1");
+    push_early_lines(1, 15);
+    tag = push_clean_line(1'b1, 6);
+    wait_tag(tag, 20000, "one EARLY line");
+    check_drops(DROP_EARLY, "one EARLY line");
+    check_numbering("one EARLY line");
+
+    note("dropped: five EARLY lines in a row");
+    push_early_lines(5, 15);
+    repeat (2) tag = push_clean_line(1'b1, 6);
+    wait_tag(tag, 20000, "five EARLY lines");
+    check_drops(DROP_EARLY, "five EARLY lines");
+    check_numbering("five EARLY lines");
+
+    note("dropped: 70 EARLY lines in a row");
+    push_early_lines(70, 3);
+    repeat (2) tag = push_clean_line(1'b1, 6);
+    wait_tag(tag, 40000, "70 EARLY lines");
+    check_drops(DROP_EARLY, "70 EARLY lines");
+    check_numbering("70 EARLY lines");
+
+    note("dropped: EARLY lines at WINDOW 8");
+    pause_program();
+    set_window(8);
+    resume_program();
+    repeat (3) tag = push_clean_line(1'b1, 6);
+    push_early_lines(1, 15);
+    repeat (9) tag = push_clean_line(1'b1, 6);
+    push_early_lines(2, 15);
+    repeat (3) tag = push_clean_line(1'b1, 6);
+    push_early_lines(1, 15);
+    repeat (10) tag = push_clean_line(1'b1, 6);
+    wait_tag(tag, 40000, "EARLY lines at WINDOW 8");
+    check_drops(DROP_EARLY, "EARLY lines at WINDOW 8");
+    check_numbering("EARLY lines at WINDOW 8");
+
+    note("dropped: one FULL line while paused at WINDOW 60");
+    pause_program();
+    set_window(60);
+    overflow_ingress("one FULL line", 13, 12, 1);
+    set_window(1);
+    resume_program();
+    repeat (2) tag = push_clean_line(1'b1, 6);
+    wait_tag(tag, 20000, "one FULL line");
+    check_numbering("one FULL line");
+
+    note("dropped: four FULL lines while paused at WINDOW 60");
+    pause_program();
+    set_window(60);
+    overflow_ingress("four FULL lines", 16, 12, 4);
+    set_window(1);
+    resume_program();
+    repeat (2) tag = push_clean_line(1'b1, 6);
+    wait_tag(tag, 20000, "four FULL lines");
+    check_numbering("four FULL lines");
+
+    note("dropped: 70 FULL lines while paused at WINDOW 1");
+    pause_program();
+    overflow_ingress("70 FULL lines", 141, 71, 70);
+    resume_program();
+    repeat (2) tag = push_clean_line(1'b1, 6);
+    wait_tag(tag, 40000, "70 FULL lines");
+    check_numbering("70 FULL lines");
+    check_drops(32'h0, "dropped, at the end");
+    check_tags_done("dropped");
+  endtask
+
+  // Short resets while the request toggle is 1 after a write of RUN must not make that write again
+  task automatic arm_run_write(input string what);
+    int sets_before;
+    int waited;
+    if (toggle_accesses % 2 == 1) reg_read_word(REG_WINDOW, toggle_read);
+    sets_before = egress_sets;
+    egress_mode = EGRESS_COUNT;
+    resume_program();
+    waited = 0;
+    while (egress_sets < sets_before + 1 && waited < 2000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (egress_sets == sets_before) fail($sformatf("%s: the program did not run after RUN was written", what));
+    if (toggle_accesses % 2 != 1) fail($sformatf("testbench: %0d accesses since the reset", toggle_accesses));
+  endtask
+
+  task automatic expect_no_replay(input string what, input logic [31:0] start);
+    int acks_before;
+    logic [31:0] data;
+    logic [31:0] lut;
+    core_cycles(800);
+    acks_before = reg_acks;
+    reg_read_word(REG_CTRL, data);
+    if (reg_acks != acks_before + 1)
+      fail($sformatf("%s: %0d reg_ack pulses for the first access after the reset", what, reg_acks - acks_before));
+    if (data !== 32'h0) fail($sformatf("%s: CTRL %08h, the write of RUN was made again", what, data));
+    reg_read_word(REG_STATUS, data);
+    if (data !== 32'hffff_0002) fail($sformatf("%s: STATUS %08h, expected ffff0002", what, data));
+    reg_read_word(REG_START, data);
+    if (data !== start) fail($sformatf("%s: START %08h, expected %08h", what, data, start));
+    lut = 32'(random_range(0, 32'h7fff_ffff));
+    reg_write_word(REG_LUT, lut);
+    reg_read_word(REG_LUT, data);
+    if (data !== lut) fail($sformatf("%s: LUT %08h after a write of %08h", what, data, lut));
+    if (reg_acks != acks_before + 5) fail($sformatf("%s: %0d reg_ack pulses for 5 accesses", what, reg_acks - acks_before));
+    if (array_stall_out !== 1'b1) fail($sformatf("%s: array_stall_out fell", what));
+    note($sformatf("%s: no replay, one reg_ack per access", what));
+  endtask
+
+  task automatic test_short_resets();
+    real offsets [6];
+    offsets = '{0.2, 0.9, 2.6, 6.1, 11.3, 17.7};
+    ready_mode = READY_ALWAYS;
+    reset_core(6);
+    wait_instr_ready();
+
+    // An endless loop of sets at 0, and at 64 one set and HALT
+    reg_write_word(REG_LOAD, 32'd0);
+    link_queue.push_back(loop_word(0, 2, 65535));
+    link_queue.push_back(operation(OP_OUT, 0, 0, SOURCE_IMM, 0, 0, 0, 0, 8'h5a));
+    link_queue.push_back(count_word(CONTROL_NOPS, 99));
+    link_queue.push_back(control(CONTROL_HALT, '0));
+    link_go = 1'b1;
+    wait_link_done(4, 0);
+    reg_write_word(REG_LOAD, 32'd64);
+    link_queue.push_back(operation(OP_OUT, 0, 0, SOURCE_IMM, 0, 0, 0, 0, 8'ha5));
+    link_queue.push_back(control(CONTROL_HALT, '0));
+    link_go = 1'b1;
+    wait_link_done(2, 64);
+
+    foreach (offsets[i]) begin
+      note($sformatf("short resets: rst_core_n low for 8 core cycles, %0.1f ns after a clk_reg edge", offsets[i]));
+      reset_core(6);
+      wait_instr_ready();
+      toggle_accesses = 0;
+      reg_write_word(REG_START, 32'd0);
+      arm_run_write("short core reset");
+      core_cycles(200);
+      @(posedge clk_reg);
+      #(offsets[i]);
+      rst_core_n = 1'b0;
+      clear_link();
+      #(core_period_ns * 8.0);
+      run_written = 1'b0;
+      egress_set_beat = 0;
+      rst_core_n = 1'b1;
+      egress_mode = EGRESS_NONE;
+      toggle_accesses = 0;
+      wait_instr_ready();
+      expect_no_replay($sformatf("short core reset at %0.1f ns", offsets[i]), 32'h0);
+
+      note($sformatf("short resets: rst_reg_n low for 12 ns, %0.1f ns after a clk_reg edge", offsets[i]));
+      reg_write_word(REG_START, 32'd64);
+      arm_run_write("short register-port reset");
+      core_cycles(100);
+      run_written = 1'b0;
+      if (array_stall_out !== 1'b1) fail("short resets: the program at 64 did not halt");
+      egress_mode = EGRESS_NONE;
+      @(posedge clk_reg);
+      #(offsets[i]);
+      rst_reg_n = 1'b0;
+      #12.0;
+      rst_reg_n = 1'b1;
+      toggle_accesses = 0;
+      expect_no_replay($sformatf("short register-port reset at %0.1f ns", offsets[i]), 32'd64);
+    end
+  endtask
+
   // Sequence
   initial begin
     int watchdog_us;
@@ -1962,6 +2536,9 @@ module vision_array_tb;
         "backpressure": fork test_backpressure(); join
         "ingress_errors": fork test_ingress_errors(); join
         "resets": fork test_resets(); join
+        "overrun": fork test_overrun(); join
+        "dropped": fork test_dropped(); join
+        "short_resets": fork test_short_resets(); join
         default: fail({"unknown test ", test_name});
       endcase
     end

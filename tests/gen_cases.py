@@ -70,16 +70,16 @@ def write_file(path, rows):
     path.write_text("\n".join([HEADER] + rows) + "\n")
 
 
-def write_case(name, source, lines, edges, window, lut=0, start=0, info=None):
+def write_case(name, source, lines, edges, window, lut=0, start=0, info=None, dropped=()):
     program = assemble(source)
     for word in program:
         if assemble([disassemble(word)]) != [word]:
             raise RuntimeError(f"{name}: disassembly of {word:010x} does not round trip")
     config = [(START, start), (LUT, lut), (WINDOW, window)]
-    model = VisionModel(program, config, edges, lines).run()
+    model = VisionModel(program, config, edges, lines, dropped).run()
     registers = model.final_registers()
-    if model.base != len(lines) - 1:
-        raise RuntimeError(f"{name}: program takes {model.base + 1} of {len(lines)} lines")
+    if model.base != len(model.marks) - 1:
+        raise RuntimeError(f"{name}: program takes {model.base + 1} of {len(model.marks)} lines")
 
     # Write the vectors
     folder = CASES / name
@@ -88,14 +88,22 @@ def write_case(name, source, lines, edges, window, lut=0, start=0, info=None):
     write_file(folder / "program.lst", [f"{address:04d} {word:010x} {disassemble(word)}"
                                         for address, word in enumerate(program)])
     write_file(folder / "config.hex", [f"{address:02x}{data:08x}" for address, data in config])
+
+    # A line has 16 entries; bit 129 marks an entry that is not sent, which cuts a dropped line short
     beats = []
     for line in lines:
         for beat in range(16):
+            if 16 * beat >= len(line):
+                beats.append(f"{1 << 129:033x}")
+                continue
             data = int.from_bytes(line[16 * beat:16 * beat + 16], "little")
             beats.append(f"{int(beat == 0) << 128 | data:033x}")
     write_file(folder / "pixels.hex", beats)
     write_file(folder / "edges.hex", [f"{edges[0]:04x}", f"{edges[1]:04x}"])
-    write_file(folder / "egress.hex", [f"{last << 144 | keep << 128 | data:037x}"
+
+    # Bit 145 marks a data beat of a set with LOST 1, whose bytes are undefined
+    write_file(folder / "egress.hex", [f"{last << 144 | keep << 128 | data:037x}" if data is not None
+                                       else f"{1 << 145 | last << 144 | keep << 128:037x}"
                                        for last, keep, data in model.egress])
     reads = {address: registers.get(address, 0) for address in REGISTER_READS}
     write_file(folder / "regs.hex", [f"{address:02x}{data:08x}" for address, data in reads.items()])
@@ -103,6 +111,8 @@ def write_case(name, source, lines, edges, window, lut=0, start=0, info=None):
                if index == 0 or model.egress[index - 1][0])
     entries = {"lines": len(lines), "beats": len(model.egress), "sets": sets,
                "issue_cycles": model.cycle, "halt_expected": 1}
+    if model.dropped:
+        entries["dropped"] = len(model.dropped)
     entries.update(info(model) if info else {})
     write_file(folder / "info.txt", [f"{key} {value}" for key, value in entries.items()])
 
@@ -496,6 +506,29 @@ def case_egress_many():
     return write_case("egress_many", source, lines, (0x8001, 0x7FFE), window=4)
 
 
+# Dropped-line case
+
+def case_dropped_lines():
+    rng = Random(707)
+    lines = [random_line(rng) for _ in range(14)]
+    dropped = {3: 5, 7: 1, 8: 12, 12: 15}
+    for index, beats in dropped.items():
+        lines[index] = lines[index][:16 * beats]
+    source = ["WAIT", "WAIT",
+              "SETLS 0, 1",
+              "CMP.LT F0, LS, #100",
+              "LOOP 0, dropped_end, 11",
+              "WAIT",
+              "SETLS 0, 0",
+              "REPEAT 3",
+              "OUT LS inc",
+              "SETLS 2, 1",
+              "dropped_end: OUT LS ?F0",
+              "HALT"]
+    return write_case("dropped_lines", source, lines, (0x0000, 0x0000), window=3,
+                      dropped=dropped)
+
+
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     case_ops()
@@ -504,6 +537,7 @@ def main():
     case_morph()
     case_linestore_heavy()
     case_egress_many()
+    case_dropped_lines()
 
 
 if __name__ == "__main__":
