@@ -71,20 +71,15 @@
   "plusargs": [
    "+test=ops",
    "+test=workload",
-   "+test=kernel",
-   "+test=morph",
-   "+test=linestore",
+   "+test=kernel,morph",
+   "+test=linestore,short_resets",
    "+test=stalls +seed=1",
    "+test=stalls +seed=2",
-   "+test=backpressure",
-   "+test=ingress_errors",
-   "+test=ingress_errors +seed=2",
+   "+test=backpressure,overrun",
+   "+test=ingress_errors,dropped",
+   "+test=ingress_errors,dropped +seed=2",
    "+test=resets",
-   "+test=resets +seed=2 +case=morph",
-   "+test=overrun",
-   "+test=dropped",
-   "+test=dropped +seed=2",
-   "+test=short_resets"
+   "+test=resets +seed=2 +case=morph"
   ]
  },
  "spec": "doc/specification.rst",

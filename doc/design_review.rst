@@ -4,8 +4,9 @@ Design review
 The implementation plan was reviewed against the requirements before any
 design work. Each finding below is a failing case that the review worked
 through, with the fix that the specification now carries and the testbench
-run or flow run that covers it. Bench runs are named by their plusargs
-(``+test=NAME``).
+run or flow run that covers it. Bench tests are named as in ``+test=NAME``; a
+run of the bench may list several tests, split by commas, which run in turn
+from a reset of all domains.
 
 .. list-table::
    :header-rows: 1

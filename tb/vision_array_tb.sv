@@ -163,6 +163,7 @@ module vision_array_tb;
 
   // Run state
   string test_name = "ops";
+  string tests [$];
   int seed = 1;
   int errors = 0;
   bit checks_on = 1'b0;
@@ -2525,27 +2526,50 @@ module vision_array_tb;
 
     reset_all();
 
-    // Run each test in a process of its own. Verilator makes one C++ function of
-    // each process, and g++ took minutes over one that held every test.
-    if (vector_run(test_name, case_folder, pixel_mode, ready, gap)) begin
-      fork test_vectors(case_folder, pixel_mode, ready, gap); join
-      if (test_name == "workload") report_workload();
-    end else begin
-      case (test_name)
-        "stalls": fork test_stalls(); join
-        "backpressure": fork test_backpressure(); join
-        "ingress_errors": fork test_ingress_errors(); join
-        "resets": fork test_resets(); join
-        "overrun": fork test_overrun(); join
-        "dropped": fork test_dropped(); join
-        "short_resets": fork test_short_resets(); join
-        default: fail({"unknown test ", test_name});
-      endcase
+    // +test may list several tests, split by commas, which run in turn from a
+    // reset of all domains; the bench runs no more than 12 times in all.
+    tests = {};
+    begin
+      string part;
+      part = "";
+      foreach (test_name[i]) begin
+        if (test_name[i] == ",") begin
+          tests.push_back(part);
+          part = "";
+        end else part = {part, string'(test_name[i])};
+      end
+      tests.push_back(part);
     end
+    foreach (tests[t]) begin
+      string test;
+      test = tests[t];
+      if (t > 0) begin
+        note($sformatf("test %s, seed %0d", test, seed));
+        reset_all();
+      end
 
-    // Generated saturation program, and register fields that change after the take
-    if (test_name == "ops" || test_name == "stalls") fork test_saturation(); join
-    if (test_name == "ops") fork test_register_fields(); join
+      // Run each test in a process of its own. Verilator makes one C++ function of
+      // each process, and g++ took minutes over one that held every test.
+      if (vector_run(test, case_folder, pixel_mode, ready, gap)) begin
+        fork test_vectors(case_folder, pixel_mode, ready, gap); join
+        if (test == "workload") report_workload();
+      end else begin
+        case (test)
+          "stalls": fork test_stalls(); join
+          "backpressure": fork test_backpressure(); join
+          "ingress_errors": fork test_ingress_errors(); join
+          "resets": fork test_resets(); join
+          "overrun": fork test_overrun(); join
+          "dropped": fork test_dropped(); join
+          "short_resets": fork test_short_resets(); join
+          default: fail({"unknown test ", test});
+        endcase
+      end
+
+      // Generated saturation program, and register fields that change after the take
+      if (test == "ops" || test == "stalls") fork test_saturation(); join
+      if (test == "ops") fork test_register_fields(); join
+    end
 
     core_cycles(20);
     if (errors == 0) $display("BENCH PASS");
