@@ -133,9 +133,15 @@ module ingress_write (
     // The entry is written in the same edge as the line pointer, one clk_pix
     // cycle ahead of the Gray pointer, so it is stable before the read side
     // can see the line.
+    // Each entry has a constant place, so that no write selects bits by a
+    // variable offset.
+    integer entry;
+
     always @(posedge clk) begin
-        if (commit)
-            line_drops[8*write_line[2:0] +: 8] <= drop_count;
+        for (entry = 0; entry < 8; entry = entry + 1) begin
+            if (commit && (write_line[2:0] == entry[2:0]))
+                line_drops[8*entry +: 8] <= drop_count;
+        end
     end
 
     // Toggle one line per drop cause
