@@ -56,6 +56,7 @@ set targets {
     clock_pin {}
     macros {fakeram7_2048x39 1 fakeregfile_128x64 2 pe_cluster 4}
     facing {fakeram7_2048x39 east fakeregfile_128x64 outward}
+    pin_lane {fakeregfile_128x64 FIFO_PIN_LANE}
     channel_max 10.0
   }
 }
@@ -198,6 +199,40 @@ dict for {master facing} [dict get $target facing] {
     }
     set ok [expr {$pin_x * $toward > 0 && abs($pin_x) > abs($pin_y)}]
     check $ok "[$inst getName] ([$inst getOrient]) faces its pins $facing"
+  }
+}
+
+# Check the lane without cells in front of each FIFO SRAM's pin edge
+# Filler cells, which a routed layout puts there, are left out.
+if {[dict exists $target pin_lane]} {
+  lassign [dict get $target pin_lane] lane_master lane_env
+  set lane [expr {$::env($lane_env) * [$block getDbUnitsPerMicron]}]
+  set caps [expr {round(0.54 * [$block getDbUnitsPerMicron])}]
+  set halo_x_dbu [expr {round($halo_x * [$block getDbUnitsPerMicron])}]
+  set group [expr {[dict exists $macros $lane_master] ? [dict get $macros $lane_master] : {}}]
+  check [expr {[llength $group] > 0}] "$lane_master placed for the pin lane check"
+  foreach inst $group {
+    set box [$inst getBBox]
+    if {[$inst getOrient] in {R0 MX}} {
+      set x1 [expr {[$box xMin] - $halo_x_dbu - $caps}]
+      set x0 [expr {$x1 - $lane}]
+    } else {
+      set x0 [expr {[$box xMax] + $halo_x_dbu + $caps}]
+      set x1 [expr {$x0 + $lane}]
+    }
+    set intruders 0
+    foreach cell [$block getInsts] {
+      if {![[$cell getMaster] isCore] || [[$cell getMaster] getType] eq "CORE_SPACER"} {
+        continue
+      }
+      set cell_box [$cell getBBox]
+      if {[$cell_box xMax] > $x0 && [$cell_box xMin] < $x1 &&
+          [$cell_box yMax] > [$box yMin] && [$cell_box yMin] < [$box yMax]} {
+        incr intruders
+      }
+    }
+    check [expr {$intruders == 0}] [format "no cell in the %.2f um pin lane of %s (%d found)" \
+      [microns $lane] [$inst getName] $intruders]
   }
 }
 

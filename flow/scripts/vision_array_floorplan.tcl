@@ -61,6 +61,30 @@ place_macro -macro_name [lindex $fifo 0] \
 place_macro -macro_name [lindex $fifo 1] \
   -location [list [expr {$centre_x + $halo_x}] $core_y0] -orientation MY
 
+# Keep cells out of a lane in front of each FIFO SRAM's pin edge
+# Each SRAM has about 210 pins on one M4 edge, between the ends of its supply
+# bars, which the router fans out on M3 and M5 in front of the edge. The lane
+# gives that fan-out room beyond the halo in the crowded middle of the strip.
+# The lane leaves out the 0.54 um next to the halo, where the end caps of the
+# cut rows stand.
+set lane $::env(FIFO_PIN_LANE)
+set caps 0.54
+foreach name $fifo {
+  set box [[$block findInst $name] getBBox]
+  set y0 [expr {[$box yMin] / double($dbu) - $halo_x}]
+  set y1 [expr {[$box yMax] / double($dbu) + $halo_x}]
+  if {[[$block findInst $name] getOrient] eq "R0"} {
+    set x1 [expr {[$box xMin] / double($dbu) - $halo_x - $caps}]
+    set x0 [expr {$x1 - $lane}]
+  } else {
+    set x0 [expr {[$box xMax] / double($dbu) + $halo_x + $caps}]
+    set x1 [expr {$x0 + $lane}]
+  }
+  odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  puts [format "pin lane of %s: %.2f %.2f to %.2f %.2f" $name $x0 $y0 $x1 $y1]
+}
+
 foreach name [concat $partitions $store $fifo] {
   set inst [$block findInst $name]
   puts [format "%-40s %-6s at %.2f %.2f" $name [$inst getOrient] \

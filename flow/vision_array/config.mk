@@ -36,12 +36,16 @@ export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 export CORE_AREA = $(CORE_MARGIN) $(CORE_MARGIN) \
   $(shell awk 'BEGIN { printf "%.3f %.3f", $(DIE_WIDTH) - $(CORE_MARGIN), $(DIE_HEIGHT) - $(CORE_MARGIN) }')
 export MACRO_PLACEMENT_TCL = $(LAYOUT_SCRIPTS)/vision_array_floorplan.tcl
+# Width of the lane without cells in front of each FIFO SRAM's pin edge,
+# beyond its halo
+export FIFO_PIN_LANE = 2.16
 
 # Pins and power
 export IO_CONSTRAINTS = $(LAYOUT_SCRIPTS)/vision_array_pins.tcl
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M7
 export PDN_TCL = $(LAYOUT_SCRIPTS)/vision_array_pdn.tcl
+export POST_PDN_TCL = $(LAYOUT_SCRIPTS)/vision_array_pin_edges.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
