@@ -85,10 +85,11 @@ from = ["u_core_reset.chain[2]", "u_pix_reset.chain[1]", "u_reg_reset.chain[1]",
 reason = "synchronized resets of one domain that reset a structure spanning two, released into the other domain through its own reset synchronizer"
 
 # Supply bumps
-# VDD and VSS bumps stand on alternate M9 straps, 43.2 um apart in x and
-# 40 um in y for each rail, in five rows from 12.6 um above the south edge.
-# The columns are set so that a VDD and a VSS column stand over the FIFO
-# SRAMs, where the drop was worst. Each bump feeds its strap over the 16 um
+# VDD and VSS bumps stand on M9 straps of their rail, 43.2 um apart in x
+# (every fourth strap of the rail) and 40 um in y, in five rows from 12.6 um
+# above the south edge. The columns are set so that the VDD column at
+# x = 245.28 um stands over the west FIFO SRAM and a VSS column at 264.28 um
+# just east of the east one, where the drop was worst. Each bump feeds its strap over the 16 um
 # of its pad, at five points. The SRAMs draw estimated figures that their
 # Liberty does not give.
 [power]

@@ -11,7 +11,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # stop at the partitions, which obstruct those layers. The M5 straps stand
 # twice as close as the M6 ones, which shortens the run of current along the
 # thin M1 and M2 rails. M7 to M9 run over the
-# whole block, and the M9 straps are the block's supply pins. Vias from M6 to
+# whole block, and the M9 straps are the block's supply pins. M8 and M9 carry
+# no signals, so their straps stand 10.8 um apart: the current of an SRAM
+# runs sideways on M8 to the nearest bump column of its rail, 17 um away for
+# the west FIFO SRAM, which dropped 12.8 mV with straps 21.6 um apart. Vias from M6 to
 # M7 and from M8 to M9 need a wider cut pitch than pdngen's default to keep
 # the kit's via spacing.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
@@ -20,8 +23,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.2
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.2
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
