@@ -78,7 +78,7 @@
    "+test=backpressure,overrun",
    "+test=ingress_errors,dropped",
    "+test=ingress_errors,dropped +seed=2",
-   "+test=resets",
+   "+test=resets,restart",
    "+test=resets +seed=2 +case=morph"
   ]
  },

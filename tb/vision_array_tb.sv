@@ -2493,6 +2493,69 @@ module vision_array_tb;
     end
   endtask
 
+  // A restart takes as long whatever word a halted program left behind its HALT
+  // The fetch queue is empty at a start while its head register still holds
+  // the word fetched after the HALT. A WAIT left there must not be taken for a
+  // line wait, which would hold the start back while no line is complete.
+  task automatic restart_latency(input logic [31:0] start, input string what, output longint latency);
+    longint begin_cycle;
+    int sets_before;
+    int waited;
+    logic [31:0] status;
+    reg_write_word(REG_START, start);
+    egress_mode = EGRESS_COUNT;
+    sets_before = egress_sets;
+    @(posedge clk_reg);
+    begin_cycle = cycle;
+    resume_program();
+    waited = 0;
+    while (egress_sets < sets_before + 1 && waited < 2000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    latency = -1;
+    if (egress_sets == sets_before) fail($sformatf("%s: no set within 2000 cycles of RUN", what));
+    else latency = header_cycles[header_cycles.size() - 1] - begin_cycle;
+    core_cycles(100);
+    reg_read_word(REG_STATUS, status);
+    if (!status[1]) fail($sformatf("%s: the program did not halt, STATUS %08h", what, status));
+    note($sformatf("%s: first header %0d core cycles after the clk_reg edge of the RUN write", what, latency));
+  endtask
+
+  task automatic test_restart();
+    longint after_operation;
+    longint after_wait;
+    ready_mode = READY_ALWAYS;
+    reset_core(6);
+    wait_instr_ready();
+    header_cycles.delete();
+
+    // At 0 one set and HALT with two WAITs behind it, at 64 one set and HALT with operations behind it
+    reg_write_word(REG_LOAD, 32'd0);
+    link_queue.push_back(operation(OP_OUT, 0, 0, SOURCE_IMM, 0, 0, 0, 0, 8'h11));
+    link_queue.push_back(control(CONTROL_HALT, '0));
+    link_queue.push_back(control(CONTROL_WAIT, '0));
+    link_queue.push_back(control(CONTROL_WAIT, '0));
+    link_go = 1'b1;
+    wait_link_done(4, 0);
+    reg_write_word(REG_LOAD, 32'd64);
+    link_queue.push_back(operation(OP_OUT, 0, 0, SOURCE_IMM, 0, 0, 0, 0, 8'h22));
+    link_queue.push_back(control(CONTROL_HALT, '0));
+    link_queue.push_back(operation(OP_OUT, 0, 0, SOURCE_IMM, 0, 0, 0, 0, 8'h33));
+    link_queue.push_back(operation(OP_OUT, 0, 0, SOURCE_IMM, 0, 0, 0, 0, 8'h33));
+    link_go = 1'b1;
+    wait_link_done(4, 64);
+
+    // No line is complete, so a line wait would hold the program
+    restart_latency(32'd64, "restart, first run at 64", after_operation);
+    restart_latency(32'd64, "restart at 64 after a HALT with operations behind it", after_operation);
+    restart_latency(32'd0, "restart, run at 0", after_wait);
+    restart_latency(32'd64, "restart at 64 after a HALT with WAITs behind it", after_wait);
+    if (after_wait != after_operation)
+      fail($sformatf("restart: %0d cycles to the first set after a HALT with WAITs behind it, %0d after one with operations",
+                     after_wait, after_operation));
+  endtask
+
   // Sequence
   initial begin
     int watchdog_us;
@@ -2562,6 +2625,7 @@ module vision_array_tb;
           "overrun": fork test_overrun(); join
           "dropped": fork test_dropped(); join
           "short_resets": fork test_short_resets(); join
+          "restart": fork test_restart(); join
           default: fail({"unknown test ", test});
         endcase
       end
