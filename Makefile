@@ -34,9 +34,10 @@ CLOCK_SCRIPTS = $(addprefix flow/scripts/,clock_buffers.tcl macro_clocks.tcl clo
 CLOCK_SCRIPTS_pe_cluster = flow/scripts/pe_cluster_clock_trunk.tcl
 CLOCK_SCRIPTS_vision_array = flow/scripts/vision_array_clock_spine.tcl
 FINISH_SCRIPTS_vision_array = flow/scripts/vision_array_final_rc.tcl
+ECO_SCRIPTS_vision_array = flow/scripts/vision_array_eco.tcl
 layout_inputs = flow/common.mk flow/$(1)/config.mk tools/layout.mk flow/scripts/functional.sdc \
   flow/scripts/scan_swap.tcl \
-  $(filter-out $(CLOCK_SCRIPTS_$(1)) $(FINISH_SCRIPTS_$(1)),$(wildcard flow/scripts/$(1)_*.tcl)) \
+  $(filter-out $(CLOCK_SCRIPTS_$(1)) $(FINISH_SCRIPTS_$(1)) $(ECO_SCRIPTS_$(1)),$(wildcard flow/scripts/$(1)_*.tcl)) \
   constraints/design_rules.sdc $(wildcard constraints/$(1)_*.sdc)
 
 # Views of the partition for the top

@@ -63,154 +63,160 @@ foreach net [$block getNets] {
     puts [format "Clock net %s drives %d sinks" [$net getName] [llength [sinks $net]]]
   }
 }
-if {[llength $overloaded] == 0} {
-  utl::error FLW 70 "No clock net drives more than $max_fanout sinks."
-}
-
-# Choose a sink and a neighbouring leaf for each overloaded net
-# Neighbours hang on the same feed net. SRAM clock buffers are moved first,
-# because such a move shifts the clock of one SRAM and of no register.
-set moves {}
-foreach net $overloaded {
-  set driver [[$net getFirstOutput] getInst]
-  set feed [[$driver findITerm A] getNet]
-  set best {}
-  foreach neighbour_driver [lsort -unique [lmap iterm [sinks $feed] {$iterm getInst}]] {
-    set output [$neighbour_driver findITerm Y]
-    if {$output == "NULL" || [$output getNet] == "NULL" || [$output getNet] == $net} {
-      continue
-    }
-    set neighbour [$output getNet]
-    set neighbour_sinks [sinks $neighbour]
-    if {[$neighbour getSigType] ne "CLOCK" || [llength $neighbour_sinks] >= $max_fanout} {
-      continue
-    }
-    foreach sink [sinks $net] {
-      set rank [expr {[clocks_macro $sink] ? 0 : 1}]
-      set nearest {}
-      foreach pin [concat [list $output] $neighbour_sinks] {
-        set gap [distance $sink $pin]
-        if {$nearest eq {} || $gap < [lindex $nearest 1]} {
-          set nearest [list $pin $gap]
-        }
-      }
-      lassign $nearest pin gap
-      set skew [expr {abs([arrival $sink] - [arrival $pin])}]
-      if {$skew > $arrival_spread} {
-        continue
-      }
-      if {$best eq {} || $rank < [lindex $best 0] || ($rank == [lindex $best 0] && $gap < [lindex $best 1])} {
-        set best [list $rank $gap $sink $neighbour $pin]
-      }
-    }
-  }
-  if {$best eq {}} {
-    utl::error FLW 71 "No leaf beside [$net getName] takes a sink within $arrival_spread ps."
-  }
-  lassign $best rank gap sink neighbour pin
-  lappend moves [list $sink $net $neighbour [arrival $sink]]
-  puts [format "Move %s from %s to %s, %.1f um from %s, arrivals %.1f and %.1f ps" \
-    [pin_name $sink] [$net getName] [$neighbour getName] [expr {$gap / double($dbu)}] \
-    [pin_name $pin] [arrival $sink] [arrival $pin]]
-}
-
-# Note the arrivals at the moved sinks and the pins below them
-set watched {}
-foreach move $moves {
-  set sink [lindex $move 0]
-  lappend watched [list [pin_name $sink] [arrival $sink]]
-  set output [[$sink getInst] findITerm Y]
-  if {$output != "NULL" && [$output getNet] != "NULL"} {
-    foreach load [sinks [$output getNet]] {
-      lappend watched [list [pin_name $load] [arrival $load]]
-    }
-  }
-}
-
-# Reconnect the sinks and reroute the touched nets
-# The placement stays as it is, so the fillers stay too. The touched nets
-# lose their wires and are routed again from the global routes.
-global_route -start_incremental
-set touched {}
-foreach move $moves {
-  lassign $move sink from to
-  $sink disconnect
-  $sink connect $to
-  lappend touched $from $to
-}
-foreach net [lsort -unique $touched] {
-  if {[$net getWire] != "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental
-set drc_report $::env(REPORTS_DIR)/6_eco_drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
-
-# Check the routing
-set failures 0
-if {![file exists $drc_report]} {
-  puts "FAIL no routing violation report"
-  incr failures
-} elseif {[file size $drc_report] > 0} {
-  puts "FAIL routing violations are left, see $drc_report"
-  incr failures
-} else {
-  puts "Detailed route: 0 violations"
-}
-set wiring_faults [check_wiring]
-if {$wiring_faults != 0} {
-  puts "FAIL $wiring_faults wiring faults"
-  incr failures
-}
-
-# Check the fanout of every clock net
-set clock_nets 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  incr clock_nets
-  if {[llength [sinks $net]] > $max_fanout} {
-    puts [format "FAIL clock net %s drives %d sinks" [$net getName] [llength [sinks $net]]]
-    incr failures
-  }
-}
-foreach move $moves {
-  lassign $move sink from to
-  puts [format "Clock net %s drives %d sinks, %s drives %d" [$from getName] [llength [sinks $from]] \
-    [$to getName] [llength [sinks $to]]]
-}
-puts "Clock fanout: $clock_nets clock nets checked against $max_fanout"
-
-# Compare the arrivals at the slow corner on the extracted layout
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef_file $::env(RESULTS_DIR)/6_eco.spef
-write_spef $spef_file
-read_spef $spef_file
-foreach pin $watched {
-  lassign $pin name before
-  set after [get_property [get_pins $name] arrival_max_rise]
-  set change [expr {$after - $before}]
-  puts [format "Arrival at %s (%s): %.1f ps before, %.1f ps after, %+.1f ps" $name $slow_corner $before $after $change]
-  if {abs($change) > $arrival_limit} {
-    puts "FAIL arrival at $name moved by more than $arrival_limit ps"
-    incr failures
-  }
-}
-report_clock_skew -digits 1
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-if {$failures > 0} {
-  utl::error FLW 72 "The ECO fails $failures checks."
-}
 
 # Write the result as the input of the finish stage
 # The finish stage copies its constraints from the routing stage, which this
 # work folder lacks, so the final name is written here too.
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-foreach stage {6_1_fill 6_final} {
-  file copy -force $source_stem.sdc $::env(RESULTS_DIR)/$stage.sdc
+proc write_result {source_stem} {
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  foreach stage {6_1_fill 6_final} {
+    file copy -force $source_stem.sdc $::env(RESULTS_DIR)/$stage.sdc
+  }
+  puts "ECO written to $::env(RESULTS_DIR)/6_1_fill.odb"
 }
-puts "ECO written to $::env(RESULTS_DIR)/6_1_fill.odb"
+
+# A layout with no net over the limit passes through as it is
+if {[llength $overloaded] == 0} {
+  puts "No clock net drives more than $max_fanout sinks: the ECO changes nothing."
+} else {
+
+  # Choose a sink and a neighbouring leaf for each overloaded net
+  # Neighbours hang on the same feed net. SRAM clock buffers are moved first,
+  # because such a move shifts the clock of one SRAM and of no register.
+  set moves {}
+  foreach net $overloaded {
+    set driver [[$net getFirstOutput] getInst]
+    set feed [[$driver findITerm A] getNet]
+    set best {}
+    foreach neighbour_driver [lsort -unique [lmap iterm [sinks $feed] {$iterm getInst}]] {
+      set output [$neighbour_driver findITerm Y]
+      if {$output == "NULL" || [$output getNet] == "NULL" || [$output getNet] == $net} {
+        continue
+      }
+      set neighbour [$output getNet]
+      set neighbour_sinks [sinks $neighbour]
+      if {[$neighbour getSigType] ne "CLOCK" || [llength $neighbour_sinks] >= $max_fanout} {
+        continue
+      }
+      foreach sink [sinks $net] {
+        set rank [expr {[clocks_macro $sink] ? 0 : 1}]
+        set nearest {}
+        foreach pin [concat [list $output] $neighbour_sinks] {
+          set gap [distance $sink $pin]
+          if {$nearest eq {} || $gap < [lindex $nearest 1]} {
+            set nearest [list $pin $gap]
+          }
+        }
+        lassign $nearest pin gap
+        set skew [expr {abs([arrival $sink] - [arrival $pin])}]
+        if {$skew > $arrival_spread} {
+          continue
+        }
+        if {$best eq {} || $rank < [lindex $best 0] || ($rank == [lindex $best 0] && $gap < [lindex $best 1])} {
+          set best [list $rank $gap $sink $neighbour $pin]
+        }
+      }
+    }
+    if {$best eq {}} {
+      utl::error FLW 71 "No leaf beside [$net getName] takes a sink within $arrival_spread ps."
+    }
+    lassign $best rank gap sink neighbour pin
+    lappend moves [list $sink $net $neighbour [arrival $sink]]
+    puts [format "Move %s from %s to %s, %.1f um from %s, arrivals %.1f and %.1f ps" \
+      [pin_name $sink] [$net getName] [$neighbour getName] [expr {$gap / double($dbu)}] \
+      [pin_name $pin] [arrival $sink] [arrival $pin]]
+  }
+
+  # Note the arrivals at the moved sinks and the pins below them
+  set watched {}
+  foreach move $moves {
+    set sink [lindex $move 0]
+    lappend watched [list [pin_name $sink] [arrival $sink]]
+    set output [[$sink getInst] findITerm Y]
+    if {$output != "NULL" && [$output getNet] != "NULL"} {
+      foreach load [sinks [$output getNet]] {
+        lappend watched [list [pin_name $load] [arrival $load]]
+      }
+    }
+  }
+
+  # Reconnect the sinks and reroute the touched nets
+  # The placement stays as it is, so the fillers stay too. The touched nets
+  # lose their wires and are routed again from the global routes.
+  global_route -start_incremental
+  set touched {}
+  foreach move $moves {
+    lassign $move sink from to
+    $sink disconnect
+    $sink connect $to
+    lappend touched $from $to
+  }
+  foreach net [lsort -unique $touched] {
+    if {[$net getWire] != "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  set drc_report $::env(REPORTS_DIR)/6_eco_drc.rpt
+  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+
+  # Check the routing
+  set failures 0
+  if {![file exists $drc_report]} {
+    puts "FAIL no routing violation report"
+    incr failures
+  } elseif {[file size $drc_report] > 0} {
+    puts "FAIL routing violations are left, see $drc_report"
+    incr failures
+  } else {
+    puts "Detailed route: 0 violations"
+  }
+  set wiring_faults [check_wiring]
+  if {$wiring_faults != 0} {
+    puts "FAIL $wiring_faults wiring faults"
+    incr failures
+  }
+
+  # Check the fanout of every clock net
+  set clock_nets 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    incr clock_nets
+    if {[llength [sinks $net]] > $max_fanout} {
+      puts [format "FAIL clock net %s drives %d sinks" [$net getName] [llength [sinks $net]]]
+      incr failures
+    }
+  }
+  foreach move $moves {
+    lassign $move sink from to
+    puts [format "Clock net %s drives %d sinks, %s drives %d" [$from getName] [llength [sinks $from]] \
+      [$to getName] [llength [sinks $to]]]
+  }
+  puts "Clock fanout: $clock_nets clock nets checked against $max_fanout"
+
+  # Compare the arrivals at the slow corner on the extracted layout
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef_file $::env(RESULTS_DIR)/6_eco.spef
+  write_spef $spef_file
+  read_spef $spef_file
+  foreach pin $watched {
+    lassign $pin name before
+    set after [get_property [get_pins $name] arrival_max_rise]
+    set change [expr {$after - $before}]
+    puts [format "Arrival at %s (%s): %.1f ps before, %.1f ps after, %+.1f ps" $name $slow_corner $before $after $change]
+    if {abs($change) > $arrival_limit} {
+      puts "FAIL arrival at $name moved by more than $arrival_limit ps"
+      incr failures
+    }
+  }
+  report_clock_skew -digits 1
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  if {$failures > 0} {
+    utl::error FLW 72 "The ECO fails $failures checks."
+  }
+}
+write_result $source_stem
