@@ -874,7 +874,12 @@ side along the south edge, but the router found no access to any pin of the
 turned macro, because the macro's M4 obstruction covers its whole area and
 its pins are on M4. The two FIFO SRAMs stand back to back under the channel
 between partitions 2 and 3, pins facing outwards, and the pixel pins lie on
-the north edge above that channel, so the pixel bus runs straight down it. The
+the north edge above that channel, so the pixel bus runs straight down it. In
+front of each FIFO SRAM's pin edge, beyond its halo and the row end caps, a
+lane of 2.16 um holds no cells, and an M5 obstruction covers the first 0.2 um
+of the pin edge itself, so that the router reaches the pins along M4 from
+outside rather than with vias from M5 over the SRAM, whose M4 reached into the
+ends of its supply bars (run route-1). The
 exchange pins are on the west and east edges at the height of the partitions'
 exchange pins. All other pins are on the south edge.
 
@@ -949,6 +954,9 @@ The block has one supply, VDD and VSS. The partition grid has M1 and M2
 rails, M5 straps and M6 straps that are its supply pins. The top grid has
 rails and straps in the south strip and the channels, and an M8 and M9 mesh
 over the whole block that reaches the partitions' M6 pins with stacked vias.
+M8 and M9 carry no signals, so their straps stand 10.8 um apart for each rail;
+at 21.6 um the current of the FIFO SRAMs, which runs sideways on M8 to the
+nearest bump column of its rail, dropped 12.8 mV (run signoff-4).
 
 The static IR drop limit of 2% is shared between the levels, because their
 drops add: 0.6% inside the partition, from its M6 pins, and 1.4% at the top,

@@ -111,6 +111,15 @@ Records of the runs that decided something follow the table.
      - 0
      - not run (0 in signoff-2)
      - 78.8% with the partitions
+   * - route-1
+     - ``vision_array``
+     - detailed route, not closed
+     - not timed
+     -
+     - not timed
+     - 65
+     - 194
+     - 24,906 top cells synthesized
 
 The main figures of the last whole sign-off run of each level are kept in
 runs/signoff.csv, which the sign-off command writes.
@@ -127,3 +136,4 @@ Records
    signoff-2
    signoff-3
    signoff-4
+   route-1
