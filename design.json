@@ -71,7 +71,7 @@
   "plusargs": [
    "+test=ops",
    "+test=workload",
-   "+test=kernel,morph",
+   "+test=kernel,morph,register_reset",
    "+test=linestore,short_resets",
    "+test=stalls +seed=1",
    "+test=stalls +seed=2",

@@ -49,6 +49,7 @@ module vision_array_tb;
   localparam int SOURCE_IMM = 10;
   localparam int SOURCE_W = 11;
   localparam int SOURCE_WR = 12;
+  localparam int register_sources [7] = '{0, 1, 2, 3, 4, 11, 12};
 
   // Egress checking modes
   localparam int EGRESS_COUNT = 0;
@@ -2493,6 +2494,60 @@ module vision_array_tb;
     end
   endtask
 
+  // Every PE register and ACC read 0 after a core reset, whatever the program before it left there
+  task automatic test_register_reset();
+    int words;
+    logic [31:0] status;
+    note("register reset: registers and ACC written, a core reset, then every register output");
+    ready_mode = READY_ALWAYS;
+    reset_core(6);
+    wait_instr_ready();
+    exchange_west_in = '0;
+    exchange_east_in = '0;
+    reset_tags();
+
+    // R0 to R3, X, WR and W to 5a to 60, and ACC to 33 x 5b, then HALT
+    reg_write_word(REG_LOAD, 32'd0);
+    for (int d = 0; d < 7; d++) link_queue.push_back(shift_operation(OP_MOV, d, SOURCE_IMM, 0, 0, 0, 0, 0, 8'h5a + d));
+    link_queue.push_back(shift_operation(OP_MUL, 0, SOURCE_IMM, 1, 0, 0, 0, 0, 8'h33));
+    link_queue.push_back(count_word(CONTROL_NOPS, 2));
+    link_queue.push_back(control(CONTROL_HALT, '0));
+    words = link_queue.size();
+    link_go = 1'b1;
+    wait_link_done(words, 0);
+    reg_write_word(REG_START, 32'd0);
+    egress_mode = EGRESS_NONE;
+    resume_program();
+    core_cycles(200);
+    reg_read_word(REG_STATUS, status);
+    if (!status[1]) fail($sformatf("register reset: the first program did not halt, STATUS %08h", status));
+
+    // A core reset, then output every register and ACC's low byte
+    reset_core(6);
+    wait_instr_ready();
+    for (int i = 0; i < EGRESS_MAX; i++) expected_egress[i] = {1'b1, 148'h0};
+    expected_beats = 0;
+    reg_write_word(REG_LOAD, 32'd64);
+    foreach (register_sources[r]) begin
+      link_queue.push_back(operation(OP_OUT, 0, 0, register_sources[r], 0, 0, 0, 0, 0));
+      expect_set('1, 16'hffff, {64{8'h00}});
+    end
+    link_queue.push_back(shift_operation(OP_RDACC, 0, 0, 0, 0, 0, 0, 0, 0));
+    link_queue.push_back(operation(OP_OUT, 0, 0, SOURCE_R0, 0, 0, 0, 0, 0));
+    expect_set('1, 16'hffff, {64{8'h00}});
+    link_queue.push_back(control(CONTROL_HALT, '0));
+    words = link_queue.size();
+    link_go = 1'b1;
+    wait_link_done(words, 64);
+    reg_write_word(REG_START, 32'd64);
+    case_name = "register reset";
+    pixel_lines = 0;
+    case_lines_pushed = 0;
+    start_case(PIXELS_STREAM);
+    poll_case(100000, 1'b0);
+    finish_case(1'b0);
+  endtask
+
   // A restart takes as long whatever word a halted program left behind its HALT
   // The fetch queue is empty at a start while its head register still holds
   // the word fetched after the HALT. A WAIT left there must not be taken for a
@@ -2626,6 +2681,7 @@ module vision_array_tb;
           "dropped": fork test_dropped(); join
           "short_resets": fork test_short_resets(); join
           "restart": fork test_restart(); join
+          "register_reset": fork test_register_reset(); join
           default: fail({"unknown test ", test});
         endcase
       end
