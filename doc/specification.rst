@@ -883,9 +883,10 @@ ends of its supply bars (run route-1). The
 exchange pins are on the west and east edges at the height of the partitions'
 exchange pins. All other pins are on the south edge.
 
-The top's own logic synthesized to 23,798 cells (run signoff-4), against
+The top's own logic synthesized to 24,906 cells (run route-1), against
 the plan's estimate of 14,000. The egress packer takes about half of them,
-with its four capture sets of 576 bits and its beat queue. The count stays
+with its four capture sets of 576 bits and its beat queue. The line numbering
+of dropped lines added about 1,100 (23,798 in run signoff-4). The count stays
 within the specification's size limit for the top.
 
 The die is 332.0 x 185.2 um: two margins of 1.08 um, the store (20.33 um),

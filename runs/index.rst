@@ -120,6 +120,24 @@ Records of the runs that decided something follow the table.
      - 65
      - 194
      - 24,906 top cells synthesized
+   * - signoff-5
+     - ``pe_cluster``
+     - routed, sign-off PASS
+     - +24.3
+     - 0
+     - +16.2 (FF)
+     - 0
+     - 0
+     - 4,853 um2 cells, 67.7%
+   * - signoff-5
+     - ``vision_array``
+     - routed, ECO (no change), sign-off PASS
+     - +62.4
+     - 0
+     - +13.9 (FF)
+     - 99 (global route)
+     - 0
+     - 79.5% with the partitions
 
 The main figures of the last whole sign-off run of each level are kept in
 runs/signoff.csv, which the sign-off command writes.
@@ -137,3 +155,4 @@ Records
    signoff-3
    signoff-4
    route-1
+   signoff-5
