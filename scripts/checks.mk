@@ -11,9 +11,9 @@ CHECK_LEVELS := $(PARTITION_DESIGN) $(TOP_DESIGN)
 CHECK_CLOCK := clk_core
 ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
 
-.PHONY: project-checks check-flat-timing check-clocks check-trunk check-floorplan-targets CHECKS_ALWAYS ir-sensitivity count-instances
+.PHONY: project-checks check-flat-timing check-flat-parasitics check-clocks check-trunk check-floorplan-targets CHECKS_ALWAYS ir-sensitivity count-instances
 
-project-checks: check-flat-timing check-clocks check-trunk check-floorplan-targets count-instances
+project-checks: check-flat-timing check-flat-parasitics check-clocks check-trunk check-floorplan-targets count-instances
 
 # Run every check each time
 # The logs do not list the layouts and netlists among their prerequisites,
@@ -60,6 +60,18 @@ $(FLAT_TIMING_LOGS): $(CHECKS_DIR)/flat_timing/%.log: $(FLAT_INPUTS) scripts/che
 	$(call check_run,$(STA),scripts/check_flat_timing.tcl,flat timing $(flat_mode) at $(flat_corner))
 
 check-flat-timing: $(FLAT_TIMING_LOGS)
+
+# The flat reading of the parasitics, at every corner
+# Nets inside a level must read their SPEF total, and nets across a
+# partition's edge the top's part plus at most the partitions' parts.
+FLAT_PARASITICS_LOGS := $(foreach corner,$(FLAT_CORNERS),$(CHECKS_DIR)/flat_parasitics/$(corner).log)
+
+$(FLAT_PARASITICS_LOGS): CHECK_ENVIRONMENT = $(call flat_environment,$*) \
+  CHECK_SDC=$(CHECK_CONSTRAINTS)/$(TOP_DESIGN)_$(firstword $(FLAT_MODES)).sdc CHECK_STRIDE=10
+$(FLAT_PARASITICS_LOGS): $(CHECKS_DIR)/flat_parasitics/%.log: $(FLAT_INPUTS) scripts/check_flat_parasitics.tcl CHECKS_ALWAYS
+	$(call check_run,$(STA),scripts/check_flat_parasitics.tcl,flat parasitics at $*)
+
+check-flat-parasitics: $(FLAT_PARASITICS_LOGS)
 
 # Clock insertion and skew in the main mode, at every corner
 CLOCK_LOGS := $(foreach corner,$(FLAT_CORNERS),$(CHECKS_DIR)/clocks/$(corner).log)
