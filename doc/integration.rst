@@ -14,8 +14,8 @@ straps of each block.
 The behaviour behind the ports is given in the *Vision processor array
 specification*, and the ports, registers and handshakes in the *Vision
 processor array interface*. A figure of the layout names the run that made it,
-as in the run table. The figures of the current layout come from run
-signoff-6 and are collected in the table of figures near the end.
+as in the run table. The figures of the current layout come from the
+release 1.0 run and are collected in the table of figures near the end.
 
 Outline and pins
 ----------------
@@ -532,8 +532,9 @@ outlines.
 Figures of the current layout
 -----------------------------
 
-The figures come from run signoff-6 (commit 7e07933), one ``make signoff``
-from a clean checkout.
+The figures come from the release 1.0 run (commit cae0144), one ``make
+signoff SIGNOFF_ARGS=--release`` from a clean checkout; run signoff-6 (commit
+7e07933) gave the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -541,7 +542,7 @@ from a clean checkout.
    * - Figure
      - Limit
      - Measured
-   * - sign-off verdict
+   * - sign-off verdict, with the release bars
      - SIGNOFF PASS at both levels
      - PASS, PASS
    * - die area of the block
@@ -583,6 +584,11 @@ from a clean checkout.
 
 Limits of the kit's checks
 --------------------------
+
+The sign-off command runs the DRC deck on a draw of windows of each die: 36
+of the partition's 98 and 130 of the top's 646 in the release 1.0 run. Further
+draws on the same GDS files are listed in the run record *release-1.0*
+(section Extra DRC draws); windows that no draw took were not checked.
 
 The sign-off's ASAP7 decks have no antenna rules and no device-level LVS
 (*Vision processor array*, section Open items). No antenna check was therefore

@@ -156,6 +156,25 @@ Records of the runs that decided something follow the table.
      - 146 (global route)
      - 0
      - 79.2% with the partitions
+   * - release-1.0
+     - ``pe_cluster``
+     - routed, sign-off PASS with the release bars, clean checkout of cae0144
+     - +49.5
+     - 0
+     - +16.5 (FF)
+     - 1 (global route)
+     - 0
+     - 4,897 um2 cells, 68.2%
+   * - release-1.0
+     - ``vision_array``
+     - routed, ECO (one net routed again), sign-off PASS with the release
+       bars, clean checkout of cae0144
+     - +104.2
+     - 0
+     - +5.3 (FF)
+     - 146 (global route)
+     - 0
+     - 79.2% with the partitions
 
 The main figures of the last whole sign-off run of each level are kept in
 runs/signoff.csv, which the sign-off command writes.
@@ -175,3 +194,4 @@ Records
    route-1
    signoff-5
    signoff-6
+   release-1.0
