@@ -253,9 +253,9 @@ same GDS files, ``signoff run --only drc --seed N`` drew other windows:
      - 130 of 646
      - pass, 0 markers outside the stock classes
    * - ``vision_array``
-     - ``--seed 2``, ``3``
+     - ``--seed 2``, ``3``, ``4``
      - 130 of 646 each
-     - pass, pass
+     - pass, pass, pass
 
 These partial runs are no sign-off and add to the release run only the
 windows that they drew. Draws may overlap, and their union was not counted;
