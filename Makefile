@@ -256,6 +256,9 @@ include tools/checks.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 
+# Hold and repair buffers of the layouts by cause
+include scripts/buffers.mk
+
 # Test vectors
 # Regenerate the committed cases and fail if they differ from the committed ones.
 # The partition's cases replay the top's workload program, so they come second.
