@@ -258,8 +258,9 @@ same GDS files, ``signoff run --only drc --seed N`` drew other windows:
      - pass, pass, pass
 
 These partial runs are no sign-off and add to the release run only the
-windows that they drew. Draws may overlap, and their union was not counted;
-windows that no draw took were not checked.
+windows that they drew. Together, counted afterwards with ``make drc-windows``
+on the four draws of each level, they took 76 of the partition's 98 windows
+and 227 of the top's 646. The other windows were not checked.
 
 Not run
 -------

@@ -164,3 +164,12 @@ $(INSTANCE_LOG): scripts/count_instances.py CHECKS_ALWAYS
 	@mv $@.part $@
 
 count-instances: $(INSTANCE_LOG)
+
+# Windows that several DRC draws of one level took, alone and together
+# DRC_DRAWS names the sign-off output folders of the draws, the whole run's
+# and those of signoff run --only drc --seed N.
+DRC_LEVEL ?= $(PARTITION_DESIGN)
+DRC_DRAWS ?= $(SIGNOFF_OUT)/$(DRC_LEVEL)
+.PHONY: drc-windows
+drc-windows:
+	@$(PYTHON_EXE) scripts/drc_windows.py $(DRC_LEVEL) $(DRC_DRAWS)
