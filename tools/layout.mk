@@ -5,3 +5,9 @@ export OPENROAD_EXE ?= $(shell command -v laypnr)
 # Without a skew limit its tree builder spends skew on timing. The slew aim
 # leaves room for what routing adds below the 70 ps limit of the clock nets.
 export CTS_TOOL_ARGS = -max_skew 20 -max_slew 45
+
+# Layer parasitics and repairs
+# Each stage reads layout_rc.tcl in place of the platform's layer values, so
+# that estimates foretell the extraction that sign-off makes with the kit's
+# rules, and repairs leave out the tool's own noise cures.
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/tools/layout_rc.tcl
