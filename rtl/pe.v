@@ -233,10 +233,8 @@ module pe (
     reg  [17:0] ex2_value;
     reg  [2:0]  ex2_dest;
     reg  [3:0]  ex2_shamt;
-    reg         ex2_shr;
     reg  [1:0]  ex2_sat;
     reg         ex2_bsel;
-    reg         ex2_rdacc;
     reg         ex2_acc_write;
     reg         ex2_acc_add;
     reg         ex2_acc_sub;
@@ -245,10 +243,24 @@ module pe (
     reg         ex2_flag_write;
     reg         gate_enable;
 
+    // Shift controls, duplicated
+    // Split the loads of the shift select and the accumulator read over copies,
+    // each with its own half of the shifter. The fanout report of the release 1.0
+    // layout shows a rebuffer tree on each single register (about 48 and 43 loads
+    // in every PE), at the start of the partition's worst setup paths. The keep
+    // attribute stops synthesis from merging the equal copies.
+    (* keep *) reg ex2_shr_source_low;
+    (* keep *) reg ex2_shr_source_high;
+    (* keep *) reg ex2_shr_result_low;
+    (* keep *) reg ex2_shr_result_high;
+    (* keep *) reg ex2_rdacc_low;
+    (* keep *) reg ex2_rdacc_high;
+
     // Writeback controls
     always @(posedge clk) begin
         if (!reset_n) begin
-            ex2_rdacc      <= 1'b0;
+            ex2_rdacc_low  <= 1'b0;
+            ex2_rdacc_high <= 1'b0;
             ex2_acc_write  <= 1'b0;
             ex2_acc_add    <= 1'b0;
             ex2_acc_sub    <= 1'b0;
@@ -257,7 +269,8 @@ module pe (
             ex2_flag_write <= 1'b0;
             gate_enable    <= 1'b0;
         end else begin
-            ex2_rdacc      <= ex1_code == OP_RDACC;
+            ex2_rdacc_low  <= ex1_code == OP_RDACC;
+            ex2_rdacc_high <= ex1_code == OP_RDACC;
             ex2_acc_write  <= acc_write;
             ex2_acc_add    <= ex1_code == OP_MAC;
             ex2_acc_sub    <= ex1_code == OP_MSU;
@@ -272,16 +285,45 @@ module pe (
         ex2_value <= value;
         ex2_dest  <= ex1_dest;
         ex2_shamt <= ex1_shamt;
-        ex2_shr   <= ex1_shr;
         ex2_sat   <= ex1_sat;
         ex2_bsel  <= ex1_bsel;
     end
 
-    // Shift
-    wire [23:0] shift_in = ex2_rdacc ? acc : {{6{ex2_value[17]}}, ex2_value};
-    wire [23:0] shift_left = shift_in << ex2_shamt;
-    wire [23:0] shift_right = $signed(shift_in) >>> ex2_shamt;
-    wire [23:0] shifted = ex2_shr ? shift_right : shift_left;
+    // Load the shift select copies
+    always @(posedge clk) begin
+        ex2_shr_source_low  <= ex1_shr;
+        ex2_shr_source_high <= ex1_shr;
+        ex2_shr_result_low  <= ex1_shr;
+        ex2_shr_result_high <= ex1_shr;
+    end
+
+    // Select the shift input
+    wire [23:0] shift_value = {{6{ex2_value[17]}}, ex2_value};
+    wire [23:0] shift_in = {ex2_rdacc_high ? acc[23:12] : shift_value[23:12],
+                            ex2_rdacc_low  ? acc[11:0]  : shift_value[11:0]};
+
+    // Shift right, reversing the bits before and after for a left shift
+    wire [23:0] shift_reversed;
+    wire [23:0] shift_source;
+    wire [23:0] shift_result;
+    wire [23:0] shift_result_reversed;
+    wire [23:0] shifted;
+
+    genvar k;
+    generate
+        for (k = 0; k < 24; k = k + 1) begin : gen_reverse
+            assign shift_reversed[k] = shift_in[23 - k];
+            assign shift_result_reversed[k] = shift_result[23 - k];
+        end
+    endgenerate
+
+    assign shift_source = {ex2_shr_source_high ? shift_in[23:12] : shift_reversed[23:12],
+                           ex2_shr_source_low  ? shift_in[11:0]  : shift_reversed[11:0]};
+    wire        shift_fill = ex2_shr_source_high & shift_in[23];
+    wire [24:0] shift_extended = $signed({shift_fill, shift_source}) >>> ex2_shamt;
+    assign shift_result = shift_extended[23:0];
+    assign shifted = {ex2_shr_result_high ? shift_result[23:12] : shift_result_reversed[23:12],
+                      ex2_shr_result_low  ? shift_result[11:0]  : shift_result_reversed[11:0]};
 
     // Accumulate
     wire [23:0] acc_sum = acc + shifted;
