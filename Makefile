@@ -31,12 +31,13 @@ layout_run = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(call layout_home,$(1),$(2)) $(LAYOUT_ARGS_$(1)_$(or $(2),flow))
 
 # Scripts of each stage
-CLOCK_SCRIPTS = $(addprefix flow/scripts/,clock_buffers.tcl macro_clocks.tcl clock_balance.tcl clock_tree_finish.tcl)
+CLOCK_SCRIPTS = $(addprefix flow/scripts/,clock_buffers.tcl macro_clocks.tcl clock_balance.tcl clock_tree_finish.tcl \
+  scan_chains.tcl scan_order.tcl hold_repair.tcl)
 CLOCK_SCRIPTS_pe_cluster = flow/scripts/pe_cluster_clock_trunk.tcl
 CLOCK_SCRIPTS_vision_array = flow/scripts/vision_array_clock_spine.tcl
 FINISH_SCRIPTS_vision_array = flow/scripts/vision_array_final_rc.tcl
 ECO_SCRIPTS_vision_array = flow/scripts/vision_array_eco.tcl
-layout_inputs = flow/common.mk flow/$(1)/config.mk tools/layout.mk flow/scripts/functional.sdc \
+layout_inputs = flow/common.mk flow/$(1)/config.mk tools/layout.mk tools/layout_rc.tcl flow/scripts/functional.sdc \
   flow/scripts/scan_swap.tcl \
   $(filter-out $(CLOCK_SCRIPTS_$(1)) $(FINISH_SCRIPTS_$(1)) $(ECO_SCRIPTS_$(1)),$(wildcard flow/scripts/$(1)_*.tcl)) \
   constraints/design_rules.sdc $(wildcard constraints/$(1)_*.sdc)
@@ -79,7 +80,8 @@ $(call layout_results,$(1),$(2))/2_floorplan.odb: build/$(1)/synth/$(1).v $(call
 	$$(call flow_stage,$(1),floorplan,floorplan,do-yosys-canonicalize do-yosys do-1_synth do-floorplan,$(2))
 
 # Global placement, with the scan chains stitched after its first pass
-$(call layout_results,$(1),$(2))/3_3_place_gp.odb: $(call layout_results,$(1),$(2))/2_floorplan.odb flow/scripts/scan_stitch.tcl
+$(call layout_results,$(1),$(2))/3_3_place_gp.odb: $(call layout_results,$(1),$(2))/2_floorplan.odb flow/scripts/scan_stitch.tcl \
+                                                   flow/scripts/scan_chains.tcl
 	$$(call flow_stage,$(1),global placement,global_placement,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(2))
 
 $(call layout_logs,$(1),$(2))/3_1_place_gp_skip_io.log: $(call layout_results,$(1),$(2))/3_3_place_gp.odb ;
@@ -146,11 +148,13 @@ $(call layout_results,$(1),$(2))/4_cts.odb: $(call layout_results,$(1),$(2))/3_p
 	$$(call flow_stage,$(1),clock tree,clock_tree,do-cts,$(2))
 
 # Global route
-$(call layout_results,$(1),$(2))/5_1_grt.odb: $(call layout_results,$(1),$(2))/4_cts.odb flow/scripts/global_route_finish.tcl
+$(call layout_results,$(1),$(2))/5_1_grt.odb: $(call layout_results,$(1),$(2))/4_cts.odb flow/scripts/global_route_finish.tcl \
+                                               flow/scripts/hold_repair.tcl
 	$$(call flow_stage,$(1),global route,global_route,do-5_1_grt,$(2))
 
 # Detailed route and fill cells
-$(call layout_results,$(1),$(2))/5_route.odb: $(call layout_results,$(1),$(2))/5_1_grt.odb
+$(call layout_results,$(1),$(2))/5_route.odb: $(call layout_results,$(1),$(2))/5_1_grt.odb tools/routed_hold.tcl \
+                                              flow/scripts/routed_hold.tcl flow/scripts/extract_routed.tcl
 	$$(call flow_stage,$(1),detailed route,detailed_route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(2))
 
 route-$(1): $(call layout_results,$(1),$(2))/5_route.odb
@@ -246,10 +250,11 @@ check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))
 include tools/tools.mk
 
 # Scan shift and reset X checks, on the routed netlists of the work folders above
+# The clock tree step stitches the chains again by leaf, and its log holds their lengths.
 SCAN_NETLIST_pe_cluster = $(call layout_results,pe_cluster)/6_final.v
-SCAN_STITCH_LOG_pe_cluster = $(call layout_logs,pe_cluster)/3_1_place_gp_skip_io.log
+SCAN_STITCH_LOG_pe_cluster = $(call layout_logs,pe_cluster)/4_1_cts.log
 SCAN_NETLIST_vision_array = $(call layout_results,vision_array,$(TOP_FOLDER))/6_final.v
-SCAN_STITCH_LOG_vision_array = $(call layout_logs,vision_array,$(TOP_FOLDER))/3_1_place_gp_skip_io.log
+SCAN_STITCH_LOG_vision_array = $(call layout_logs,vision_array,$(TOP_FOLDER))/4_1_cts.log
 include tools/checks.mk
 
 # Timing, clock, trunk and floorplan checks on the sign-off runs and final layouts

@@ -46,8 +46,14 @@ export SCAN_IN_PORT = scan_in
 export SCAN_OUT_PORT = scan_out
 
 # Placement
+# Timing-driven placement weights nets by slack but keeps none of its own
+# buffers and sizes, which went to every net. Repair after placement buffers
+# for slew, load and fanout, and after the tree for setup, where the slack is
+# short of the margin that keeps release 1.0's setup slack.
 export GPL_TIMING_DRIVEN = 1
+export GPL_KEEP_OVERFLOW = 0
 export GPL_ROUTABILITY_DRIVEN = 1
+export SETUP_SLACK_MARGIN = 40
 
 # Clock tree
 # Timing is repaired after the tree in POST_CTS_TCL, once the constraints have
@@ -59,11 +65,29 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUF
 export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L
 # Each SRAM clock pin gets buffers of its own of this kind.
 export CLOCK_MACRO_BUFFER = BUFx8_ASAP7_75t_L
-# Sign-off read fast-corner hold up to 18 ps worse than the flow, and the SRAM
-# inputs need about 50 ps of hold at every corner.
-export HOLD_SLACK_MARGIN = 25
+# Hold repair takes the kit's hold buffers, which stay out of every other
+# repair. Its margin before routing and the slew and capacitance margins of
+# every repair are derived in the specification. The SRAM inputs keep 25 ps
+# more, as a hold uncertainty on the SRAM clock pins (the constraints' 8 ps
+# and 25 ps).
+export HOLD_BUFFER_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
+export HOLD_SLACK_MARGIN = 12
+export MACRO_HOLD_UNCERTAINTY = 33
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
+
+# Hold of the routed layout
+# After detailed routing, hold is repaired again, with each register calibrated
+# to an extraction by the open tool with the kit's rules and the platform's via
+# values, as sign-off extracts. The window bounds the registers that are read.
+export EXTRACTION_EXE ?= $(shell command -v openroad)
+export CLOCK_HOLD_UNCERTAINTY = 8
+export ROUTED_HOLD_WINDOW = 40
+export ROUTED_HOLD_MARGIN = 10
+export ROUTED_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 
 # Global routing
+export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_SCRIPTS)/hold_repair.tcl
 export POST_GLOBAL_ROUTE_TCL = $(LAYOUT_SCRIPTS)/global_route_finish.tcl
 
 # Reports

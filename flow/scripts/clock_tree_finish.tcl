@@ -15,13 +15,16 @@ set_propagated_clock [all_clocks]
 balance_clock_groups 4.0 6 [expr {[info exists ::clock_group_target] ? $::clock_group_target : ""}]
 detailed_placement
 
+# Order the scan chains by clock leaf
+source $::env(LAYOUT_SCRIPTS)/scan_order.tcl
+
 # Buffer the scan enable
 # Repair passes over nets under case analysis, and the functional constraints
 # hold scan_en at 0, so it is repaired with the case analysis lifted. It
 # drives every scan flip-flop and clock gate, and the margin covers what
 # routing adds to its slew, since later repairs see it constant again.
 unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 detailed_placement
 
 # Read the constraints again with the tree built
@@ -29,6 +32,14 @@ detailed_placement
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+
+# Take the layer parasitics again
+# The trunk's clock wire values replaced them while the tree was built.
+if {[info exists ::env(LAYER_PARASITICS_FILE)]} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
 estimate_parasitics -placement
 
 puts "Clock tree built"
@@ -37,6 +48,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Repair setup and hold against the tree and legalize
+source $::env(LAYOUT_SCRIPTS)/hold_repair.tcl
 repair_timing_helper
 detailed_placement
 check_placement -verbose

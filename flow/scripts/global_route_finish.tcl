@@ -8,7 +8,7 @@
 unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 detailed_placement
 global_route -end_incremental
 set_case_analysis 0 [get_ports $::env(SCAN_ENABLE_PORT)]

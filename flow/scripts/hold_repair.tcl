@@ -1,0 +1,17 @@
+# Setup and hold repair
+
+# Keep the flow's repair under another name
+if {[info commands flow_repair_timing] eq ""} {
+  rename repair_timing_helper flow_repair_timing
+}
+
+# Repair setup, then hold with the kit's hold buffers
+# The hold buffers stay on the don't-use list for every other repair, which
+# would take them for small plain buffers.
+proc repair_timing_helper {args} {
+  flow_repair_timing -setup {*}$args
+  set hold_cells [get_lib_cells $::env(HOLD_BUFFER_CELLS)]
+  unset_dont_use $hold_cells
+  flow_repair_timing -hold {*}$args
+  set_dont_use $hold_cells
+}
