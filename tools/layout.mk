@@ -11,3 +11,8 @@ export CTS_TOOL_ARGS = -max_skew 20 -max_slew 45
 # that estimates foretell the extraction that sign-off makes with the kit's
 # rules, and repairs leave out the tool's own noise cures.
 export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/tools/layout_rc.tcl
+
+# Hold repair of the routed layout
+# After detailed routing the tool repairs hold on its own extraction, with each
+# register calibrated to the open tool's extraction (flow/scripts/routed_hold.tcl).
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/routed_hold.tcl
