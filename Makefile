@@ -264,6 +264,9 @@ include scripts/handoff.mk
 # Hold and repair buffers of the layouts by cause
 include scripts/buffers.mk
 
+# Correlation of the flow's parasitics and slacks with sign-off
+include scripts/correlation.mk
+
 # Test vectors
 # Regenerate the committed cases and fail if they differ from the committed ones.
 # The partition's cases replay the top's workload program, so they come second.
