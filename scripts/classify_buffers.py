@@ -74,7 +74,7 @@ class Design:
                     counted[2] += 1
                 elif kind == "design" and len(fields) == 3:
                     self.name, self.source = fields[1], fields[2]
-                elif kind == "end":
+                elif kind == "end" and len(fields) == 4:
                     ended = [int(value) for value in fields[1:4]] == counted
                 else:
                     fail(f"unparsed line in {path}: {line.strip()[:80]}")
@@ -301,17 +301,60 @@ class Command:
         self.prefixes = prefixes
         self.inserted = inserted
         self.reason = reason
+        self.hold_inserted = 0
         self.facts = []
 
     def label(self):
         return f"{self.stage} {self.name}"
 
+    def holds_logged(self):
+        return self.hold_inserted if self.name.startswith("repair_timing (setup)") else self.inserted
+
+    def capacity(self, prefix):
+        """Group of a new cell and how many cells of that group the log gives the command."""
+        if prefix in ("remap", "clone"):
+            return "rebuilt", None
+        if prefix == "hold":
+            return "hold", self.holds_logged()
+        return "buffers", self.inserted
+
+
+def inner_hold_table(path, lines, index, command):
+    """Read a hold table that a setup repair prints inside its own table."""
+    end = index + 1
+    while end < len(lines) and not TABLE_FINAL.match(lines[end]):
+        if TABLE_END.match(lines[end]) or LOG_END.match(lines[end]):
+            break
+        end += 1
+    columns = [value.strip() for value in lines[end].split("|")] if end < len(lines) else []
+    if len(columns) != 8:
+        fail(f"{path}: hold table at line {index + 1} inside {command.name} has no final row")
+    inserted = int(columns[2])
+    end += 1
+    while end < len(lines) and (re.match(r"^-+$", lines[end]) or lines[end].startswith("[INFO RSZ-")):
+        logged = re.match(r"^\[INFO RSZ-0032\] Inserted (\d+) hold buffers", lines[end])
+        if logged and int(logged.group(1)) != inserted:
+            fail(f"{path}: line {end + 1} logs {logged.group(1)} hold buffers, the table above {inserted}")
+        end += 1
+    command.prefixes = command.prefixes | {"hold"}
+    command.hold_inserted += inserted
+    command.facts.append(f"hold buffers {inserted} from its inner hold table")
+    return end
+
 
 def table_facts(path, lines, index, command, width, column, summary):
     """Read a repair table's final row and the counts printed after it."""
     end = index + 1
-    while end < len(lines) and not TABLE_END.match(lines[end]):
+    while end < len(lines):
         text = lines[end]
+        # Read a hold table nested in the setup table
+        # A setup repair can repair hold on its way and print that table
+        # ahead of its own final row.
+        if HOLD_TABLE.match(text) and command.inserted is None and "setup" in command.name:
+            end = inner_hold_table(path, lines, end, command)
+            continue
+        if TABLE_END.match(text):
+            break
         if TABLE_FINAL.match(text):
             columns = [value.strip() for value in text.split("|")]
             if len(columns) != width:
@@ -353,6 +396,13 @@ def read_logs(stage, paths):
             if match:
                 commands.append(Command(stage, f"buffer_ports ({match.group(3)})", {match.group(3)},
                                         int(match.group(2)), "port buffering"))
+            elif line.startswith("Scan link buffers removed:"):
+                removed = re.match(r"^Scan link buffers removed: (\d+)$", line)
+                if not removed:
+                    fail(f"{path}: unparsed line {index + 1}: {line}")
+                command = Command(stage, "scan chain order", set(), 0, "scan links")
+                command.facts.append(f"scan link buffers removed {removed.group(1)}")
+                commands.append(command)
             elif line.startswith("global_placement") and "-timing_driven" in line:
                 command = Command(stage, "global_placement -timing_driven", REPAIR_PREFIXES, None,
                                   "design rules in timing-driven placement")
@@ -396,15 +446,25 @@ def read_logs(stage, paths):
 def assign(stage, new_cells, commands):
     """Give each new cell of a stage to the logged command that made it, in index order."""
     ordered = sorted(new_cells, key=lambda item: item[1])
-    active = [command for command in commands if command.inserted is None or command.inserted > 0]
+    active = [command for command in commands
+              if command.inserted is None or command.inserted > 0 or command.hold_inserted > 0]
     position = 0
     result = {}
+    taken = collections.Counter()
+
+    # Move on where a command has taken as many cells as its log says it made
+    def full(command, prefix):
+        group, limit = command.capacity(prefix)
+        return limit is not None and taken[(id(command), group)] >= limit
+
     for name, index, prefix in ordered:
-        while position < len(active) and prefix not in active[position].prefixes:
+        while position < len(active) and (prefix not in active[position].prefixes
+                                           or full(active[position], prefix)):
             position += 1
         if position == len(active):
             fail(f"{stage}: {name} ({prefix}) follows every logged command that makes {prefix} cells")
         result[name] = active[position]
+        taken[(id(active[position]), active[position].capacity(prefix)[0])] += 1
     return result
 
 
@@ -436,12 +496,30 @@ def main():
         fail(f"the last stage {stages[-1][0]} and the final database hold different instances")
 
     # Stage that added each final instance
+    # A name that leaves and comes back would be given to the wrong command.
     first_stage = {}
     for name in final.masters:
-        for stage, design, _ in stages:
-            if name in design.masters:
-                first_stage[name] = stage
-                break
+        present = [name in design.masters for _, design, _ in stages]
+        start = present.index(True) if True in present else len(present)
+        if not all(present[start:]):
+            fail(f"{name} leaves a stage and comes back by {stages[-1][0]}, so its stage is unknown")
+        if start < len(stages):
+            first_stage[name] = stages[start][0]
+
+    # Logged command that made each new cell
+    owner = {}
+    for position, (stage, design, commands) in enumerate(stages):
+        previous = stages[position - 1][1].masters if position else {}
+        new_cells = []
+        for name in design.masters:
+            if name in previous or position == 0:
+                continue
+            match = INDEXED_NAME.match(name)
+            if match and match.group(1) in REPAIR_PREFIXES | {"hold", "remap", "input", "output", "clone"}:
+                new_cells.append((name, int(match.group(2)), match.group(1)))
+        if new_cells:
+            owner.update(assign(stage, new_cells, commands))
+
     lines = []
     write = lines.append
     placed = [name for name in final.masters if final.status[name] == "PLACED"]
@@ -467,6 +545,7 @@ def main():
     by_clock = collections.Counter()
     by_master = collections.Counter()
     by_stage = collections.Counter()
+    by_hold_command = collections.Counter()
     by_endpoint_clock = collections.Counter()
     mixed_clock = 0
     reaching_scan = 0
@@ -497,7 +576,15 @@ def main():
         by_endpoint_clock[(endpoint, relation)] += 1
         by_master[final.masters[name]] += 1
         by_stage[first_stage[name]] += 1
-    for table in (by_endpoint, by_clock, by_master, by_stage):
+        command = owner.get(name)
+        if command is None or command.stage != first_stage[name]:
+            fail(f"hold buffer {name} of {first_stage[name]} has no logged command")
+        by_hold_command[command] += 1
+    for command, count in by_hold_command.items():
+        logged = command.holds_logged()
+        if logged is not None and count > logged:
+            fail(f"{command.label()} keeps {count} hold buffers but its log says it inserted {logged}")
+    for table in (by_endpoint, by_clock, by_master, by_stage, by_hold_command):
         if sum(table.values()) != len(holds):
             fail(f"hold buffer classes add up to {sum(table.values())}, not {len(holds)}")
 
@@ -522,6 +609,10 @@ def main():
     write("  stage added                              buffers")
     for label, count in by_stage.items():
         write(f"  {label:<40} {count:>7}")
+    write("  stage and command added                  buffers  kept/inserted by the log")
+    for command, count in by_hold_command.items():
+        logged = command.holds_logged()
+        write(f"  {command.label():<40} {count:>7}  {count}/{logged}")
 
     # Hold chains per endpoint pin
     hold_set = set(holds)
@@ -541,7 +632,7 @@ def main():
     for length in sorted(chains):
         write(f"  {length:<40} {chains[length]:>7}")
     write("  mean hold buffers per endpoint pin by class")
-    for label, counter in sorted(chain_classes.items(), key=lambda item: -sum(item[1].values())):
+    for label, counter in sorted(chain_classes.items(), key=lambda item: (-sum(item[1].values()), item[0])):
         total = sum(counter.values())
         mean = sum(length * count for length, count in counter.items()) / total
         write(f"  {label:<40} {total:>7} pins, mean {mean:.2f}, most {max(counter)}")
@@ -554,18 +645,6 @@ def main():
             continue
         repairs.append(name)
     print(f"  {len(repairs)} repair buffers")
-    owner = {}
-    for position, (stage, design, commands) in enumerate(stages):
-        previous = stages[position - 1][1].masters if position else {}
-        new_cells = []
-        for name in design.masters:
-            if name in previous or position == 0:
-                continue
-            match = INDEXED_NAME.match(name)
-            if match and match.group(1) in REPAIR_PREFIXES | {"hold", "remap", "input", "output", "clone"}:
-                new_cells.append((name, int(match.group(2)), match.group(1)))
-        if new_cells:
-            owner.update(assign(stage, new_cells, commands))
     counted = collections.Counter()
     rebuilt = collections.Counter()
     by_command = collections.defaultdict(collections.Counter)
@@ -608,7 +687,14 @@ def main():
     write(f"repair buffers {len(repairs)} (new buffers and inverters, less hold buffers, "
           f"{len(clock)} clock tree cells and the synthesized netlist's own)")
     write("  stage and command                        buffers  feeding a block  kept/inserted by the log")
-    for label, command in sorted(commands_seen.items(), key=lambda item: [s for s, _, _ in stages].index(item[1].stage)):
+    # List the buffering commands that kept nothing as well, in log order
+    log_order = {}
+    for stage_position, (_, _, commands) in enumerate(stages):
+        for command_position, command in enumerate(commands):
+            log_order[command.label()] = (stage_position, command_position)
+            if command.prefixes - {"hold"}:
+                commands_seen.setdefault(command.label(), command)
+    for label, command in sorted(commands_seen.items(), key=lambda item: log_order[item[0]]):
         inserted = "area only" if command.inserted is None else str(command.inserted)
         write(f"  {label:<40} {counted[label]:>7} {block_fed[label]:>16}  {counted[label]}/{inserted}")
         for (prefix, cell), count in sorted(by_command[label].items(), key=lambda item: -item[1]):
@@ -616,6 +702,27 @@ def main():
         write(f"      reason: {command.reason}; log: {'; '.join(command.facts) or 'no counts'}")
     for label, count in rebuilt.items():
         write(f"  {label}: also {count} rebuilt logic cells (remap, not buffers, not counted above)")
+
+    # Buffers that a later stage took out
+    write("  stage removing buffers of earlier stages  buffers")
+    for position in range(1, len(stages)):
+        stage, design, commands = stages[position]
+        previous = stages[position - 1][1]
+        removed = collections.Counter()
+        for name in previous.masters:
+            if name in design.masters or not previous.passes(name):
+                continue
+            match = INDEXED_NAME.match(name)
+            prefix = match.group(1) if match else ""
+            removed[prefix if prefix in REPAIR_PREFIXES | {"hold", "remap", "input", "output", "clone"}
+                    else "netlist or clock"] += 1
+        if not removed:
+            continue
+        logged = [fact for command in commands if command.name.startswith("scan chain order")
+                  for fact in command.facts]
+        write(f"  {stage:<40} {sum(removed.values()):>7}  "
+              f"({', '.join(f'{prefix} {count}' for prefix, count in removed.most_common())}"
+              f"{'; log: ' + '; '.join(logged) if logged else ''})")
 
     # Drivers with the largest repair trees
     tree_size = collections.Counter(driver for driver in roots.values() if driver is not None)
