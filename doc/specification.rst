@@ -952,6 +952,91 @@ several corners gives the fast view the slow clock-to-output. The SRAM clock
 pins hang on the register tree rather than on a tree of their own. Clock nets
 have a 70 ps transition limit at every corner.
 
+Repair and margins
+------------------
+
+The layout repairs slew, capacitance, fanout, setup and hold on estimated
+parasitics before detailed routing, and hold once more after it. Every margin
+that these repairs keep is derived from the correlation of the flow's
+estimates with sign-off on release 1.0's routed partition, path by path at SS
+and FF (``make correlate-parasitics``, run record *release-1.1*). Sign-off
+extracts the routed layout once, with the kit's rules and the platform's via
+resistance, and times every corner with that extraction.
+
+The estimates read the kit's extraction rules, not the platform's fitted
+layer values alone. At the global route this moved the mean setup gap at SS
+from -6.6 to -3.8 ps and the net capacitance from 1.120 to 1.042 times
+sign-off's. The gap that remains has a spread, not an offset: at FF the
+global-route estimate reads hold 5.2 ps better than sign-off at the 95th
+percentile and up to 14.3 ps at the worst end, most of it at registers behind
+clock gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Margin
+     - Value
+     - Derivation
+   * - setup, after the clock tree and the global route
+     - 40 ps
+     - release 1.0's partition setup slack at SS of +49.5 ps, less the 10 ps
+       that a release may give up
+   * - hold, after the clock tree and the global route
+     - 12 ps
+     - the 95th percentile of the hold gap at FF (5.2 ps) plus the 6.5 ps
+       that keep the partition within 10 ps of release 1.0's +16.5 ps
+   * - hold at the SRAM inputs, on top of the clock's 8 ps
+     - 2 ps
+     - the estimate reads SRAM hold 6.8 ps worse than sign-off on average and
+       at most 0.8 ps better
+   * - hold, after detailed routing
+     - 10 ps
+     - read on the open tool's extraction with sign-off's rules, where the
+       layout tool's timer differs from sign-off's by 2.6 ps at the 5th
+       percentile, plus the 6.5 ps above
+   * - slew and capacitance, every repair
+     - 10%
+     - the worst slew at sign-off stays 7.5% under the 120 ps limit
+       (111 ps on the scan enable at SS), and the worst capacitance uses a
+       third of its limit
+
+The hold gap is uneven, so a margin that covered its worst end everywhere
+would pad most registers: at 20 ps before routing the partition took 4,487
+hold buffers, against 1,549 at 12 ps. After detailed routing, the flow
+extracts the layout with the kit's rules and the platform's via resistance
+in the open tool, reads each register's worst hold slack there and on the
+layout tool's own extraction, and gives each register's clock pin the
+difference on top of the clock's hold uncertainty. The layout tool then
+repairs hold on its own extraction only where the calibrated reading misses
+the 10 ps margin, and the calibration is taken off again. Hold repair uses the
+kit's hold buffers (``HB1xp67`` to ``HB4xp67``), which stay out of every
+other repair.
+
+Timing-driven placement weights nets by slack but keeps none of its own
+buffers, because in release 1.0 it buffered every net for slew and timing
+(4,879 buffers in the partition and 5,912 at the top). Repair after placement
+then buffers only for the limits, and setup repair after the clock tree only
+where slack is short of its margin. The layout tool's noise cures are off:
+sign-off times without crosstalk and no limit asks for noise margins, and at
+the top they had buffered about 2,900 nets over the partitions.
+
+Scan chain order
+~~~~~~~~~~~~~~~~
+
+A scan link has no logic, so its hold slack is the clock-to-output time less
+the hold time and the skew between the two clock pins. Links within one clock
+leaf see almost no skew. After the clock tree is built, the chains of each
+clock are stitched again, leaf by leaf. The leaves are cut into one band per
+chain from west to east, with equal numbers of flip-flops, and each band runs
+north through its west half and back south through its east half, so that
+each chain starts and ends near its scan pins on the south edge. Within a
+leaf the flip-flops follow in nearest-neighbour order. The sequence of all
+leaves is cut into chains of equal length, so a link crosses between leaves
+only where a leaf ends: in the partition 288 of its 4,458 links cross,
+at 280 leaves and 8 chains. No chain ends on the first stage of a
+synchronizer. The clock tree log holds the chain lengths that the scan check
+reads.
+
 Power
 -----
 

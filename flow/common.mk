@@ -66,13 +66,12 @@ export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L
 # Each SRAM clock pin gets buffers of its own of this kind.
 export CLOCK_MACRO_BUFFER = BUFx8_ASAP7_75t_L
 # Hold repair takes the kit's hold buffers, which stay out of every other
-# repair. Its margin before routing and the slew and capacitance margins of
-# every repair are derived in the specification. The SRAM inputs keep 25 ps
-# more, as a hold uncertainty on the SRAM clock pins (the constraints' 8 ps
-# and 25 ps).
+# repair. Its margins and the slew and capacitance margins of every repair
+# are derived in the specification. The SRAM inputs keep 2 ps more, as a hold
+# uncertainty on the SRAM clock pins (the constraints' 8 ps and 2 ps).
 export HOLD_BUFFER_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 export HOLD_SLACK_MARGIN = 12
-export MACRO_HOLD_UNCERTAINTY = 33
+export MACRO_HOLD_UNCERTAINTY = 10
 export SLEW_MARGIN = 10
 export CAP_MARGIN = 10
 
