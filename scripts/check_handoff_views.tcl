@@ -124,6 +124,8 @@ if {$mismatches > 0} {
 }
 
 # Find loaded drivers without parasitics
+# A port's net has the port's name. An input that nothing reads, such as
+# the partition's test_mode, has no wire and so no parasitics.
 with_output_to_variable annotation [list report_parasitic_annotation -report_unannotated]
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
   fail "the parasitic annotation report was not understood"
@@ -135,10 +137,13 @@ foreach line [lrange [split $annotation "\n"] 1 end] {
     continue
   }
   set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    set pin [get_ports -quiet $name]
+  if {$pin ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {[get_ports -quiet $name] ne ""} {
+    set net [get_nets -quiet $name]
+  } else {
+    fail "unannotated driver $name is not in the netlist"
   }
-  set net [get_nets -quiet -of_objects $pin]
   if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
       + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] > 0} {
     lappend loaded $name

@@ -12,6 +12,8 @@ HANDOFF_PATHS ?= 40
 # as a rebuilt Liberty view may at sign-off.
 HANDOFF_TOLERANCE_PS := 0.5
 HANDOFF_TOLERANCE_PERCENT := 1
+# The derated reports may differ from sign-off's worst slacks by 1 ps.
+HANDOFF_SIGNOFF_TOLERANCE_PS := 1
 
 .PHONY: handoff $(HANDOFF_LEVELS:%=handoff-%) HANDOFF_ALWAYS
 
@@ -30,6 +32,10 @@ HANDOFF_CLOCKS_$(PARTITION_DESIGN) := clk_core
 HANDOFF_CLOCKS_$(TOP_DESIGN) := clk_core clk_pix clk_reg
 HANDOFF_OBSTRUCTIONS_$(PARTITION_DESIGN) := M1 M2 M3 M4 M5 M6
 HANDOFF_OBSTRUCTIONS_$(TOP_DESIGN) := M1 M2 M3 M4 M5 M6 M7 M8 M9
+# Sign-off's names of the corners
+HANDOFF_SIGNOFF_CORNER_slow := SS
+HANDOFF_SIGNOFF_CORNER_typical := TT
+HANDOFF_SIGNOFF_CORNER_fast := FF
 handoff_root = $(CURDIR)/$(HANDOFF_DIR)
 handoff_work = $(handoff_root)/work/$(1)
 handoff_views = $(handoff_root)/$(1)
@@ -41,8 +47,27 @@ handoff_lefs = $(CELL_LEFS) $(call handoff_macro_lefs,$(1)) \
   $(foreach block,$(HANDOFF_BLOCKS_$(1)),$(call handoff_views,$(block))/$(block).lef)
 handoff_block_libs = $(foreach block,$(HANDOFF_BLOCKS_$(1)),$(call handoff_views,$(block))/$(block)_$(2).lib)
 handoff_environment = HANDOFF_DESIGN=$(1) HANDOFF_CORNER=$(2) HANDOFF_VIEWS=$(call handoff_views,$(1)) \
+  HANDOFF_LIBERTY=$(handoff_root)/liberty \
   MACRO_CELLS="$(MACROS_$(1))" BLOCK_LIBERTY="$(call handoff_block_libs,$(1),$(2))" \
   BLOCK_DESIGNS="$(HANDOFF_BLOCKS_$(1))" HANDOFF_LEFS="$(call handoff_lefs,$(1))"
+
+# Flip-flop libraries with the clock gates mended as sign-off mends them
+# The kit gives the falling CLK to GCLK arc of each clock gate a condition on
+# ENA and SE, with which the timer leaves out the gate's default arc. That
+# moves the clock arrival behind every gate, and with it the mean arrival of
+# the port budgets and the register taken as their reference. Sign-off times
+# with the condition removed, and so do the hand-off's own timing runs.
+HANDOFF_SEQ_LIBS = $(foreach threshold,RVT LVT SLVT,$(foreach corner,$(HANDOFF_CORNERS), \
+  $(HANDOFF_DIR)/liberty/asap7sc7p5t_SEQ_$(threshold)_$(HANDOFF_SIGNOFF_CORNER_$(corner))_nldm_220123.lib))
+handoff_seq_libs = $(filter %_$(HANDOFF_SIGNOFF_CORNER_$(1))_nldm_220123.lib,$(HANDOFF_SEQ_LIBS))
+
+$(HANDOFF_SEQ_LIBS): $(HANDOFF_DIR)/liberty/%: $(ASAP7_DIR)/lib/NLDM/%
+	@mkdir -p $(@D)
+	@perl -0pe 's/(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";/$$1/g' $< > $@.part
+	@mended=$$(( $$(grep -c 'when : "(ENA) + (!ENA \* SE)"' $<) - $$(grep -c 'when : "(ENA) + (!ENA \* SE)"' $@.part) )); \
+	    echo "$(notdir $@): $$mended clock gate arcs mended"; \
+	    [ $$mended -gt 0 ] || { echo "FAIL: no clock gate arc to mend in $<"; exit 1; }
+	@mv $@.part $@
 
 # Flat reading of the top, through flat_design.tcl
 # It reads each level's OUT/layout/final.v and OUT/parasitics/CORNER.spef,
@@ -72,7 +97,7 @@ handoff_openroad = $(OPENROAD) -no_init -no_splash -threads $(HANDOFF_THREADS) -
 # Run one step into a log, show its figures and its time
 # A step passes only if it exits without error and says PASS.
 # $(1) what is done, $(2) command, $(3) log
-HANDOFF_LINES = ^(PASS|FAIL|Error|\[ERROR|derated|clock trunk|liberty|constraints|supply|timing|left out|  [a-z_]+ +[-0-9])
+HANDOFF_LINES = ^(PASS|FAIL|Error|\[ERROR|derated|clock trunk|liberty|constraints|supply|timing|left out|signoff|  [a-z_]+ +[-0-9]|  mode |  [a-z_]+ +[a-z_]+ +(setup|hold) )
 define handoff_step
 	@echo "$(1), logged in $(3)"
 	@mkdir -p $(dir $(3))
@@ -98,16 +123,16 @@ $(HANDOFF_DIR)/%/layout.txt: HANDOFF_ALWAYS
 # Views of one level
 # $(1) level
 define handoff_level
-HANDOFF_LAYOUT_VIEWS_$(1) := $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.v _supply.v .lef $(HANDOFF_CORNERS:%=_%.spef))
+HANDOFF_LAYOUT_VIEWS_$(1) := $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.v _supply.v .lef)
 HANDOFF_VIEWS_$(1) := $(HANDOFF_DIR)/$(1)/$(1).gds $$(HANDOFF_LAYOUT_VIEWS_$(1)) \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(corner).lib \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef $(HANDOFF_DIR)/$(1)/$(1)_$(corner).lib \
     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/$(1)_$(mode)_$(corner).sdc))
 
 # Copy the merged GDS
 $(HANDOFF_DIR)/$(1)/$(1).gds: $(HANDOFF_DIR)/$(1)/layout.txt
 	cp build/$(1)/final/$(1).gds $$@
 
-# Write the netlists, the abstract and the parasitics from the final layout
+# Write the netlists and the abstract from the final layout
 $$(HANDOFF_LAYOUT_VIEWS_$(1)) &: $(HANDOFF_DIR)/$(1)/layout.txt flow/scripts/write_handoff.tcl
 	$$(call handoff_step,layout views of $(1),$$(call handoff_layout,$(1),flow/scripts/write_handoff.tcl,write_handoff) \
 	    HANDOFF_SOURCE=$(CURDIR)/$(call final_source,$(1)).odb,$(HANDOFF_DIR)/logs/$(1)_views.log)
@@ -141,7 +166,21 @@ endef
 # $(1) level, $(2) corner
 define handoff_corner
 HANDOFF_INPUTS_$(1)_$(2) := $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.v _$(2).spef) \
-  $(call handoff_block_libs,$(1),$(2)) scripts/handoff_design.tcl
+  $(call handoff_block_libs,$(1),$(2)) $(call handoff_seq_libs,$(2)) scripts/handoff_design.tcl
+
+# Take the parasitics of the corner from sign-off's extraction
+# Sign-off extracts the final layout, whose net and instance names the
+# hand-off netlist keeps, so the file is copied as it is. A file older than
+# the final layout is of an earlier sign-off run. The hand-off's timing runs
+# read names with a / divider, which sign-off keeps unless a name holds one.
+$(HANDOFF_DIR)/$(1)/$(1)_$(2).spef: $(SIGNOFF_OUT_$(1))/parasitics/$(HANDOFF_SIGNOFF_CORNER_$(2)).spef
+	@echo "$(2) parasitics of $(1) from $$<"
+	@[ $$< -nt $(call final_source,$(1)).odb ] \
+	    || { echo "FAIL: $$< is older than the final layout of $(1): run make signoff-$(1)"; exit 1; }
+	@head -n 20 $$< | grep -qx '\*DESIGN "$(1)"' || { echo "FAIL: $$< is not an extraction of $(1)"; exit 1; }
+	@head -n 20 $$< | grep -qx '\*DIVIDER /' || { echo "FAIL: $$< has another divider than /"; exit 1; }
+	@mkdir -p $$(@D)
+	cp $$< $$@
 
 # Write the timing model, the top's flat with its partitions inside
 $(HANDOFF_DIR)/$(1)/$(1)_$(2).lib $(HANDOFF_DIR)/work/$(1)/$(1)_model_$(2).sdc &: \
@@ -150,7 +189,7 @@ $(HANDOFF_DIR)/$(1)/$(1)_$(2).lib $(HANDOFF_DIR)/work/$(1)/$(1)_model_$(2).sdc &
     flow/scripts/write_handoff_model.tcl scripts/flat_design.tcl
 	$(if $(HANDOFF_BLOCKS_$(1)),$$(handoff_flat_links))
 	$$(call handoff_step,$(2) model of $(1),$$(call handoff_layout,$(1),flow/scripts/write_handoff_model.tcl,model_$(2)) \
-	    HANDOFF_CORNER=$(2) HANDOFF_MODE=func MACRO_CELLS="$(MACROS_$(1))" \
+	    HANDOFF_CORNER=$(2) HANDOFF_MODE=func MACRO_CELLS="$(MACROS_$(1))" HANDOFF_LIBERTY=$(handoff_root)/liberty \
 	    $(if $(HANDOFF_BLOCKS_$(1)),$(handoff_flat_environment)),$(HANDOFF_DIR)/logs/$(1)_model_$(2).log)
 
 # Check the abstract, model, netlist, parasitics and constraints in a fresh session
@@ -179,14 +218,14 @@ endef
 # $(1) level, $(2) corner, $(3) mode
 define handoff_mode
 # Write each mode's constraints, with the port delays resolved
-# The timing tool resolves them as sign-off does, and keeps each port's slack
-# for the check of the written file.
+# The timing tool resolves them as sign-off does, on a netlist linked to the
+# abstracts, and keeps each port's slack for the check of the written file.
 $(HANDOFF_DIR)/$(1)/$(1)_$(3)_$(2).sdc $(HANDOFF_DIR)/work/$(1)/$(1)_$(3)_$(2)_ports.tsv &: \
     $$(HANDOFF_INPUTS_$(1)_$(2)) scripts/write_handoff_sdc.tcl $(CHECK_CONSTRAINTS)/design_rules.sdc \
-    $(wildcard $(CHECK_CONSTRAINTS)/$(1)_*.sdc)
+    $(wildcard $(CHECK_CONSTRAINTS)/$(1)_*.sdc) $(foreach block,$(HANDOFF_BLOCKS_$(1)),$(HANDOFF_DIR)/$(block)/$(block).lef)
 	$$(call handoff_step,$(3) constraints of $(1) at $(2),$(call handoff_environment,$(1),$(2)) HANDOFF_MODE=$(3) \
-	    HANDOFF_WORK=$(call handoff_work,$(1)) CHECK_SDC=$(CHECK_CONSTRAINTS)/$(1)_$(3).sdc \
-	    $$(handoff_sta) scripts/write_handoff_sdc.tcl,$(HANDOFF_DIR)/logs/$(1)_$(3)_$(2)_sdc.log)
+	    HANDOFF_WORK=$(call handoff_work,$(1)) CHECK_SDC=$(CHECK_CONSTRAINTS)/$(1)_$(3).sdc HANDOFF_READ_LEFS=1 \
+	    $$(handoff_openroad) scripts/write_handoff_sdc.tcl,$(HANDOFF_DIR)/logs/$(1)_$(3)_$(2)_sdc.log)
 
 $(HANDOFF_DIR)/checks/$(1)_$(3)_$(2)_sdc.log: $(HANDOFF_DIR)/$(1)/$(1)_$(3)_$(2).sdc \
     $$(HANDOFF_INPUTS_$(1)_$(2)) scripts/check_handoff_sdc.tcl
@@ -198,25 +237,53 @@ HANDOFF_LOGS_$(1) += $(HANDOFF_DIR)/checks/$(1)_$(3)_$(2)_sdc.log
 endef
 
 # Derated reports of one level and mode at one corner, and of the whole block
+# The reports come from the open timer that sign-off runs. The layout tool's
+# own timer, on the same netlist, parasitics, constraints and libraries, gave
+# the partition's worst setup slack up to 3 ps below sign-off's.
 # $(1) level, $(2) mode, $(3) corner
 define handoff_derated
 $(HANDOFF_DIR)/logs/derated_$(1)_$(2)_$(3).log: $(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc $$(HANDOFF_INPUTS_$(1)_$(3)) \
     flow/scripts/report_derated.tcl
-	$$(call handoff_step,derated timing of $(1) $(2) at $(3),$$(call handoff_layout,$(1),flow/scripts/report_derated.tcl,derated_$(2)_$(3)) \
-	    $(call handoff_environment,$(1),$(3)) HANDOFF_MODE=$(2) REPORT_DIR=$(handoff_root)/reports/derated \
-	    PATH_COUNT=$(HANDOFF_PATHS),$$@)
+	$$(call handoff_step,derated timing of $(1) $(2) at $(3),$(call handoff_environment,$(1),$(3)) HANDOFF_MODE=$(2) \
+	    REPORT_DIR=$(handoff_root)/reports/derated PATH_COUNT=$(HANDOFF_PATHS) \
+	    $$(handoff_sta) flow/scripts/report_derated.tcl,$$@)
 
 HANDOFF_LOGS_$(1) += $(HANDOFF_DIR)/logs/derated_$(1)_$(2)_$(3).log
 endef
 
+# Compare the derated worst slacks of a level with its sign-off run
+# The top's own reports read its partitions by their models, as its sign-off
+# run does, while the flat reports have no sign-off run to compare with.
+# $(1) level
+handoff_signoff_timing = $(SIGNOFF_OUT_$(1))/timing/$(2)/$(HANDOFF_SIGNOFF_CORNER_$(3))/sta.tsv
+define handoff_signoff
+$(HANDOFF_DIR)/checks/$(1)_signoff.log: scripts/check_handoff_signoff.py \
+    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_REPORT_CORNERS), \
+      $(HANDOFF_DIR)/logs/derated_$(1)_$(mode)_$(corner).log $(call handoff_signoff_timing,$(1),$(mode),$(corner))))
+	$$(call handoff_step,comparison of $(1) with sign-off,$(PYTHON_EXE) scripts/check_handoff_signoff.py \
+	    --level $(1) --tolerance-ps $(HANDOFF_SIGNOFF_TOLERANCE_PS) \
+	    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_REPORT_CORNERS),--compare $(mode) $(corner) \
+	      $(HANDOFF_DIR)/reports/derated/$(1)_$(mode)_$(corner)_worst.tsv $(call handoff_signoff_timing,$(1),$(mode),$(corner)))),$$@)
+
+HANDOFF_LOGS_$(1) += $(HANDOFF_DIR)/checks/$(1)_signoff.log
+endef
+
+# A comparison names the sign-off run whose timing is missing
+$(SIGNOFF_OUT)/%/sta.tsv:
+	@echo "$@ is missing: run make signoff-$(firstword $(subst /, ,$*))"
+	@exit 1
+
+# The flat reports stay in the layout tool. The open timer took four minutes
+# for each, and gave nets inside the partitions twice their capacitance when
+# it read their parasitics by path with four threads.
 define handoff_flat_derated
 $(HANDOFF_DIR)/logs/derated_flat_$(1)_$(2).log: $(HANDOFF_DIR)/$(TOP_DESIGN)/$(TOP_DESIGN)_$(1)_$(2).sdc \
     $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF_DIR)/$(level)/$(level),.v _$(2).spef)) \
     flow/scripts/report_derated.tcl scripts/flat_design.tcl scripts/handoff_design.tcl
 	$$(handoff_flat_links)
 	$$(call handoff_step,flat derated timing $(1) at $(2),$$(call handoff_layout,$(TOP_DESIGN),flow/scripts/report_derated.tcl,derated_flat_$(1)_$(2)) \
-	    HANDOFF_CORNER=$(2) HANDOFF_MODE=$(1) REPORT_DIR=$(handoff_root)/reports/derated PATH_COUNT=$(HANDOFF_PATHS) \
-	    $(handoff_flat_environment),$$@)
+	    HANDOFF_DESIGN=$(TOP_DESIGN) HANDOFF_VIEWS=$(call handoff_views,$(TOP_DESIGN)) HANDOFF_CORNER=$(2) HANDOFF_MODE=$(1) \
+	    REPORT_DIR=$(handoff_root)/reports/derated PATH_COUNT=$(HANDOFF_PATHS) $(handoff_flat_environment),$$@)
 
 HANDOFF_FLAT_LOGS += $(HANDOFF_DIR)/logs/derated_flat_$(1)_$(2).log
 endef
@@ -226,6 +293,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(c
   $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode,$(level),$(corner),$(mode))))))
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_REPORT_CORNERS), \
   $(eval $(call handoff_derated,$(level),$(mode),$(corner))))))
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_signoff,$(level))))
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_REPORT_CORNERS),$(eval $(call handoff_flat_derated,$(mode),$(corner)))))
 
 # Every view, check and report

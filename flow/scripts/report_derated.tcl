@@ -1,10 +1,10 @@
 # Derated timing of one level or of the whole block
 
-source $::env(PROJECT_DIR)/scripts/handoff_design.tcl
-set design $::env(DESIGN_NAME)
+source [file join [file dirname [info script]] .. .. scripts handoff_design.tcl]
+set design $::env(HANDOFF_DESIGN)
 set corner $::env(HANDOFF_CORNER)
 set mode $::env(HANDOFF_MODE)
-set views $::env(HANDOFF_DIR)
+set views $::env(HANDOFF_VIEWS)
 
 # Read the design with its hand-off constraints
 # These time every port as the committed constraints do, and hold the
@@ -15,7 +15,7 @@ require_files $sdc_file
 if {[info exists ::env(PARTITION_OUT)]} {
   set ::env(CHECK_CORNER) $corner
   set ::env(CHECK_SDC) $sdc_file
-  source $::env(PROJECT_DIR)/scripts/flat_design.tcl
+  source [file join [file dirname [info script]] .. .. scripts flat_design.tcl]
   set name flat_${mode}_$corner
 } else {
   read_corner_libraries $corner $::env(MACRO_CELLS)

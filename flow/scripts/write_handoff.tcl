@@ -1,4 +1,4 @@
-# Hand-off netlists, abstract and parasitics
+# Hand-off netlists and abstract
 
 source $::env(SCRIPTS_DIR)/util.tcl
 set design $::env(DESIGN_NAME)
@@ -23,13 +23,4 @@ puts "Wrote $design.v and ${design}_supply.v"
 write_abstract_lef -bloat_occupied_layers $folder/$design.lef
 puts "Wrote $design.lef"
 
-# Extract the routed wires
-# The platform's rules hold one process model, so every corner gets the same
-# parasitics under its own name.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-foreach corner {slow typical fast} {
-  write_spef $folder/${design}_$corner.spef
-}
-puts "Wrote ${design}_slow.spef, ${design}_typical.spef and ${design}_fast.spef"
 puts "PASS: hand-off layout views of $design"
