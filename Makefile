@@ -221,7 +221,8 @@ $(eval $(call placement_stages,vision_array,$(TOP_FOLDER)))
 $(eval $(call routing_stages,vision_array,$(TOP_FOLDER)))
 
 # Timing and abstract views of the routed partition, one corner a run
-$(PARTITION_FINAL_VIEWS) &: $(call layout_results,pe_cluster)/6_final.gds flow/scripts/write_views.tcl
+$(PARTITION_FINAL_VIEWS) &: $(call layout_results,pe_cluster)/6_final.gds flow/scripts/write_views.tcl \
+                           flow/scripts/routed_hold.tcl flow/scripts/extract_routed.tcl
 	$(call flow_stage,pe_cluster,slow views,final_views_slow,$(call script_run,flow/scripts/write_views.tcl) \
 	    CORNERS=slow ABSTRACT_SOURCE=6_final RUN_LOG_NAME_STEM=views_slow)
 	$(call flow_stage,pe_cluster,fast views,final_views_fast,$(call script_run,flow/scripts/write_views.tcl) \

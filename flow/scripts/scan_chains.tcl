@@ -106,11 +106,32 @@ proc end_off_synchronizer {order clock clock_of} {
   return $order
 }
 
+# Find the net behind a port's buffer, or the port's own net
+# Placement puts a buffer on each port. A chain stitched again keeps it
+# between the port and the chain, so that the port's net serves the port alone.
+proc port_buffer {net direction} {
+  set buffer "NULL"
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![string match BUF* [$master getName]]} {
+      continue
+    }
+    if {($direction eq "in" && [$iterm isInputSignal]) || ($direction eq "out" && [$iterm isOutputSignal])} {
+      set buffer [$iterm getInst]
+    }
+  }
+  return $buffer
+}
+
 # Connect one chain from its scan input port to its scan output port
 proc stitch_chain {block bit order} {
   set scan_in "$::env(SCAN_IN_PORT)\[$bit\]"
   set scan_out "$::env(SCAN_OUT_PORT)\[$bit\]"
   set previous [port_net $block $scan_in]
+  set input_buffer [port_buffer $previous in]
+  if {$input_buffer != "NULL" && [llength [$previous getITerms]] == 1} {
+    set previous [[$input_buffer findITerm Y] getNet]
+  }
   foreach flop $order {
     set inst [lindex $flop 0]
     set scan_input [$inst findITerm SI]
@@ -121,6 +142,16 @@ proc stitch_chain {block bit order} {
     set previous [output_net $block $inst]
   }
   set bterm [$block findBTerm $scan_out]
+  set output_buffer "NULL"
+  if {[$bterm getNet] != "NULL"} {
+    set output_buffer [port_buffer [$bterm getNet] out]
+  }
+  if {$output_buffer != "NULL" && [llength [[$bterm getNet] getITerms]] == 1} {
+    set buffer_input [$output_buffer findITerm A]
+    $buffer_input disconnect
+    $buffer_input connect $previous
+    return
+  }
   if {[$bterm getNet] != "NULL"} {
     $bterm disconnect
   }

@@ -42,12 +42,16 @@ proc nearest_order {flops x y} {
 
 # Take old scan link buffers out
 # A repair before the tree may have buffered a link that now has no reader.
-proc remove_unread_buffers {nets} {
+# Nets are kept by name, because a net that is destroyed must not be read
+# again through its old handle.
+proc remove_unread_buffers {block names} {
   set removed 0
-  while {[llength $nets] > 0} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    if {[llength [$net getBTerms]] > 0} {
+  set names [lsort -unique $names]
+  while {[llength $names] > 0} {
+    set name [lindex $names 0]
+    set names [lrange $names 1 end]
+    set net [$block findNet $name]
+    if {$net == "NULL" || [llength [$net getBTerms]] > 0} {
       continue
     }
     set driver "NULL"
@@ -71,8 +75,8 @@ proc remove_unread_buffers {nets} {
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
     incr removed
-    if {$upstream != "NULL"} {
-      lappend nets $upstream
+    if {$upstream != "NULL" && [lsearch -exact $names [$upstream getName]] < 0} {
+      lappend names [$upstream getName]
     }
   }
   return $removed
@@ -92,7 +96,7 @@ foreach {clock first_bit chain_count} $::env(SCAN_CHAINS) {
     dict lappend groups [clock_leaf [lindex $flop 0]] $flop
     set net [[[lindex $flop 0] findITerm SI] getNet]
     if {$net != "NULL"} {
-      lappend old_links $net
+      lappend old_links [$net getName]
     }
   }
   set leaves {}
@@ -154,5 +158,5 @@ foreach {clock first_bit chain_count} $::env(SCAN_CHAINS) {
 }
 
 check_scan_inputs $block
-puts "Scan link buffers removed: [remove_unread_buffers $old_links]"
+puts "Scan link buffers removed: [remove_unread_buffers $block $old_links]"
 puts "Scan stitch: $stitched flip-flops on chains"

@@ -27,8 +27,13 @@ read_db $::env(RESULTS_DIR)/$stage.odb
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_sdc $view_sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
-  read_spef $::env(RESULTS_DIR)/$stage.spef
+
+# Read a routed layout as the open tool extracts it with the kit's rules
+# The layout tool's own extraction read the hold of some registers up to
+# 15 ps better, and the top's sign-off times the partition by these views.
+if {[string index $stage 0] >= 5} {
+  source $::env(LAYOUT_SCRIPTS)/routed_hold.tcl
+  extract_routed views_$view_corner
 } else {
   estimate_parasitics -placement
 }
