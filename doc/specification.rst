@@ -1002,7 +1002,8 @@ clock gates.
 
 The hold gap is uneven, so a margin that covered its worst end everywhere
 would pad most registers: at 20 ps before routing the partition took 4,487
-hold buffers, against 1,549 at 12 ps. After detailed routing, the flow
+hold buffers, against 1,549 at 12 ps (trial runs, run record *signoff-7*).
+After detailed routing, the flow
 extracts the layout with the kit's rules and the platform's via resistance
 in the open tool, reads each register's worst hold slack there and on the
 layout tool's own extraction, and gives each register's clock pin the
@@ -1034,8 +1035,9 @@ leaf the flip-flops follow in nearest-neighbour order. The sequence of all
 leaves is cut into chains of equal length, so a link crosses between leaves
 only where a leaf ends: in the partition 288 of its 4,458 links cross,
 at 280 leaves and 8 chains. No chain ends on the first stage of a
-synchronizer. The clock tree log holds the chain lengths that the scan check
-reads.
+synchronizer. The chains keep the buffers that placement put on the scan
+ports, so that a port's net never carries a flip-flop's output to logic. The
+clock tree log holds the chain lengths that the scan check reads.
 
 Power
 -----
