@@ -243,3 +243,12 @@ from a reset of all domains.
        with the kit's rules and the platform's via resistance, as sign-off
        extracts, and repairs where that reading misses 10 ps.
      - signoff-7 (hold check at FF)
+   * - R27
+     - The partition's trunk rule gave M3 a wide wire that tapers into each
+       pin, and a taper joins a wide and a narrow wire in one shape, which
+       the kit's rule that M3 shapes be rectangles forbids. After the
+       changes above, one such shape on ``clock_feed_south`` failed the
+       routing check.
+     - minor
+     - The trunk rule keeps M3 at its own width; M2 and M4 stay wide.
+     - signoff-7 (routing check)

@@ -197,11 +197,13 @@ foreach name $gate_cells {
 # Route the trunk wide and high
 # Nets above the leaf buffers take the clock layers (MIN_CLK_ROUTING_LAYER up).
 # The kit's width tables allow no double width, so the rule takes the next
-# width that they list, with the spacing that it needs. Lower layers get a
-# still wider rule, which keeps the router from running the trunk along them
-# between the clock gates. The ways into pins are written as taper.
-create_ndr -name clock_trunk -width {M2 0.162 M3 0.162 M4 0.216 M5 0.12 M6 0.16} \
-  -spacing {M2 0.054 M3 0.054 M4 0.072 M5 0.072 M6 0.096}
+# width that they list, with the spacing that it needs. M2 and M4 get a still
+# wider rule, which keeps the router from running the trunk along them
+# between the clock gates. The ways into pins are written as taper. M3 keeps
+# its own width, because a taper there joins a wide and a narrow wire in one
+# shape, which the kit's rule that M3 shapes be rectangles forbids.
+create_ndr -name clock_trunk -width {M2 0.162 M4 0.216 M5 0.12 M6 0.16} \
+  -spacing {M2 0.054 M4 0.072 M5 0.072 M6 0.096}
 foreach net [$block getNets] {
   if {[regexp {^(clk_core|clock_trunk|clock_spine|clock_feed_.*|clock_branch_.*)$} [$net getName]]} {
     assign_ndr -ndr clock_trunk -net [$net getName]

@@ -89,3 +89,31 @@ proc report_routed_hold {} {
     puts [format "  %.1f at %s" [sta::time_sta_ui [$end slack]] [get_full_name [$end pin]]]
   }
 }
+
+# Hold the clock tree's cells in place
+# Legalizing the new hold buffers must not move a clock cell, or the router
+# reroutes a trunk net with a non-default rule, and a tapered end of such a
+# net broke the kit's rule that M3 shapes be rectangles.
+proc hold_clock_cells {} {
+  set ::held_clock_cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net != "NULL" && [$net getSigType] eq "CLOCK"} {
+        $inst setPlacementStatus FIRM
+        lappend ::held_clock_cells $inst
+        break
+      }
+    }
+  }
+  puts "Routed hold: [llength $::held_clock_cells] clock cells held in place"
+}
+
+proc release_clock_cells {} {
+  foreach inst $::held_clock_cells {
+    $inst setPlacementStatus PLACED
+  }
+}
