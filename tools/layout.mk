@@ -16,3 +16,8 @@ export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/tools/layout_rc.tcl
 # After detailed routing the tool repairs hold on its own extraction, with each
 # register calibrated to the open tool's extraction (flow/scripts/routed_hold.tcl).
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/routed_hold.tcl
+
+# Global route
+# The hook keeps the partition's clock trunk on its layers before the flow's
+# own repair hook (flow/scripts/hold_repair.tcl), which it sources.
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/tools/global_route_start.tcl
