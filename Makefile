@@ -149,7 +149,7 @@ $(call layout_results,$(1),$(2))/4_cts.odb: $(call layout_results,$(1),$(2))/3_p
 
 # Global route
 $(call layout_results,$(1),$(2))/5_1_grt.odb: $(call layout_results,$(1),$(2))/4_cts.odb flow/scripts/global_route_finish.tcl \
-                                               flow/scripts/hold_repair.tcl
+                                               flow/scripts/hold_repair.tcl tools/global_route_start.tcl
 	$$(call flow_stage,$(1),global route,global_route,do-5_1_grt,$(2))
 
 # Detailed route and fill cells

@@ -86,7 +86,6 @@ export ROUTED_HOLD_MARGIN = 10
 export ROUTED_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 
 # Global routing
-export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_SCRIPTS)/hold_repair.tcl
 export POST_GLOBAL_ROUTE_TCL = $(LAYOUT_SCRIPTS)/global_route_finish.tcl
 
 # Reports
