@@ -8,8 +8,10 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
 # Floorplan
-# The cells and both SRAMs fill 53% of a core twice as tall as wide.
-export CORE_UTILIZATION = 53
+# The cells and both SRAMs fill 53.4% of a core twice as tall as wide. At 53%
+# the PE's copies of its shift controls took the die to 9,611 um2, over its
+# 9,600 um2 goal.
+export CORE_UTILIZATION = 53.4
 export CORE_ASPECT_RATIO = 2
 export CORE_MARGIN = 0.54
 export MACRO_PLACEMENT_TCL = $(LAYOUT_SCRIPTS)/pe_cluster_floorplan.tcl
