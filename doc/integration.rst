@@ -624,8 +624,9 @@ of them:
      - the routed netlist, without and with supply pins
      - every supply pin of the second is tied
    * - ``LEVEL_slow.spef``, ``_typical.spef``, ``_fast.spef``
-     - parasitics at each corner
-     - loads with the netlist
+     - parasitics at each corner, copied from sign-off's extraction of the
+       final layout
+     - loads with the netlist, and is no older than the final layout
    * - ``LEVEL_MODE_CORNER.sdc``
      - the constraints of ``func`` and ``shift`` at each corner, with every
        port delay resolved to a number, so that they need no other file
@@ -637,4 +638,8 @@ and flat across the hierarchy, and the clock trunk report of each level, with
 the wire of every clock net above the leaf buffers by layer, are written to
 ``build/handoff/reports``. The models leave out the ``set_max_delay`` of the
 three reset ports, which a timing model cannot hold, and the pulse-width and
-period arcs are not compared.
+period arcs are not compared. Each level's derated reports are timed as
+sign-off times, on its parasitics and libraries, and ``make handoff`` fails
+where their worst setup or hold slack of a mode and corner differs from
+sign-off's by more than 1 ps. The flat reports have no sign-off run to compare
+with.

@@ -843,7 +843,9 @@ estimate of 26,000 cells. The two SRAMs (16.72 x 42.0 um each) add 1,404 um2.
 At the starting utilization of 53%, cells and macros need a core of
 (3,496 + 1,404) / 0.53 = 9,245 um2. With the core twice as tall as wide, this
 gives a core of 68.15 x 136.35 um (9,292 um2, rounded to whole rows and
-sites) and a die of 69.27 x 137.45 um.
+sites) and a die of 69.27 x 137.45 um. Since release 1.1 the partition starts
+at 53.4%, because the PE's copies of its shift controls added 32 um2 of cells
+and at 53% the die came to 9,611 um2, over its goal of 9,600 um2.
 
 The PEs fill the north 95 um in two rows of eight, each PE in a fence of about
 8 x 46 um. Even PEs form the north row and odd PEs the south row, both in
@@ -911,7 +913,9 @@ buffers and the row's clock gates. The gated and the free registers of a row
 then share the feed buffer too. The trunk nets get their own layer range and a
 non-default rule of double width and spacing, and the leaf nets route low, so
 that at least 95% of the clock wire above the leaf buffers lies on M5 and M6
-in the partition and on M6 and M7 at the top.
+in the partition and on M6 and M7 at the top. In the partition the rule keeps
+M3 at its own width, because M3 shapes must be rectangles and a wire that
+tapers into a pin would join two widths in one shape.
 
 Insertion delay and skew are measured at every corner as the spread of the
 propagated clock arrivals without OCV derates, which the timing checks apply
