@@ -175,6 +175,25 @@ Records of the runs that decided something follow the table.
      - 146 (global route)
      - 0
      - 79.2% with the partitions
+   * - signoff-7
+     - ``pe_cluster``
+     - routed, sign-off PASS, recording run of release 1.1's layout changes
+     - +66.4
+     - 0
+     - +9.2 (FF)
+     - 8 (global route)
+     - 0
+     - 4,337 um2 cells
+   * - signoff-7
+     - ``vision_array``
+     - routed, ECO, sign-off PASS, recording run of release 1.1's layout
+       changes
+     - +115.8
+     - 0
+     - +4.3 (FF)
+     - 35 (global route)
+     - 0
+     - 
 
 The main figures of the last whole sign-off run of each level are kept in
 runs/signoff.csv, which the sign-off command writes.
@@ -195,3 +214,4 @@ Records
    signoff-5
    signoff-6
    release-1.0
+   signoff-7
