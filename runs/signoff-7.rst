@@ -191,6 +191,57 @@ parasitics (hand-off check of release 1.0, -5.4 ps against +5.3 ps). The
 top's hold slack falls by 1.0 ps.
 
 
+Project checks
+--------------
+
+After the two sign-off runs, ``make check-scan check-xprop`` and ``make -j8
+project-checks`` passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - release 1.0
+     - signoff-7
+   * - scan shift through every chain
+     - 8 of 8, 38 of 38
+     - 8 of 8, 38 of 38
+   * - reset X check, four runs
+     - pass
+     - pass
+   * - flat timing, every mode and corner
+     - setup +49.5 ps, hold +13.9 ps
+     - setup +66.4 ps, hold +9.2 ps
+   * - flat core clock insertion, skew
+     - 347.3 ps (SS), 58.7 ps (FF)
+     - 326.0 ps (SS), 42.0 ps (FF)
+   * - clock trunk on its layers
+     - 97.3%, 96.7%
+     - 97.6%, 97.1%
+   * - SLVT share of cells
+     - 3.0%, 2.4%
+     - 4.0%, 1.8%
+   * - widest channel at the top
+     - 6.46 um
+     - 6.50 um
+   * - flat reading of the parasitics
+     - pass
+     - pass (3,023 top nets, 3,127 in each partition, 1,557 across an edge)
+
+``make ir-sensitivity`` then gave 0.88% on ``VDD`` and 1.04% on ``VSS`` with the
+FIFO SRAMs at 1.5 times their power (release 1.0: 0.89% and 1.02%), within
+the top's 1.4%.
+
+``make handoff`` built and checked every view of both levels. Each level's
+SPEF views are now sign-off's extraction, and the derated reports, timed as
+sign-off times, agree with sign-off's worst setup and hold slack at every
+mode at SS and FF (largest difference 0.00 ps at both levels; the logs of
+this comparison are in ``runs/signoff-7/``). The models agree with their
+timing runs at every arc that is compared (1,648 values a corner in the
+partition, 2,159 at the top, no failure). The flat derated reports, which
+have no sign-off run to compare with, give setup +66.0 ps and hold +4.3 ps
+at their worst.
+
 Buffers
 -------
 
