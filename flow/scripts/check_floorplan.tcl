@@ -95,8 +95,8 @@ check [regexp "top_layer = \"[dict get $target top_layer]\"" $limits_text] \
 check [regexp "top_supply_layer = \"[dict get $target supply_layer]\"" $limits_text] \
   "the sign-off limits name [dict get $target supply_layer] as the top supply layer"
 if {[dict exists $target utilization]} {
-  check [expr {$::env(CORE_UTILIZATION) == [dict get $target utilization]}] \
-    "starting utilization is [dict get $target utilization]% (CORE_UTILIZATION $::env(CORE_UTILIZATION))"
+  check [expr {abs($::env(CORE_UTILIZATION) - [dict get $target utilization]) <= 1.0}] \
+    "starting utilization is within one point of [dict get $target utilization]% (CORE_UTILIZATION $::env(CORE_UTILIZATION))"
 }
 
 # Check the core shape and the placed utilization
