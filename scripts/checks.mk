@@ -165,6 +165,22 @@ $(INSTANCE_LOG): scripts/count_instances.py CHECKS_ALWAYS
 
 count-instances: $(INSTANCE_LOG)
 
+# Placed standard cells of each level, unit by unit
+# Unnamed logic and the layout's buffers count for the unit of most of their
+# loads. Not part of the project checks: a table for the run records.
+UNIT_LOG = $(CHECKS_DIR)/units.log
+.PHONY: count-units
+count-units:
+	@echo "placed standard cells by unit, logged in $(UNIT_LOG)"
+	@mkdir -p $(dir $(UNIT_LOG))
+	@$(PYTHON) scripts/count_units.py \
+	    $(foreach level,$(CHECK_LEVELS),--level $(level)=$(FINAL_DEF_$(level)) \
+	      --synth $(level)=build/$(level)/synth/$(level).v) \
+	    $(foreach lef,$(CELL_LEFS) $(sort $(MACRO_LEFS_$(PARTITION_DESIGN)) $(MACRO_LEFS_$(TOP_DESIGN))),--lef $(lef)) \
+	    --macros "$(MACROS_$(PARTITION_DESIGN)) $(MACROS_$(TOP_DESIGN))" > $(UNIT_LOG).part 2>&1; status=$$?; \
+	    cat $(UNIT_LOG).part; [ $$status -eq 0 ] && grep -q '^PASS' $(UNIT_LOG).part
+	@mv $(UNIT_LOG).part $(UNIT_LOG)
+
 # Windows that several DRC draws of one level took, alone and together
 # DRC_DRAWS names the sign-off output folders of the draws, the whole run's
 # and those of signoff run --only drc --seed N.
