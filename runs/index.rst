@@ -183,7 +183,7 @@ Records of the runs that decided something follow the table.
      - +9.2 (FF)
      - 8 (global route)
      - 0
-     - 4,337 um2 cells
+     - 4,337 um2 cells, 62.1%
    * - signoff-7
      - ``vision_array``
      - routed, ECO, sign-off PASS, recording run of release 1.1's layout
@@ -193,7 +193,26 @@ Records of the runs that decided something follow the table.
      - +4.3 (FF)
      - 35 (global route)
      - 0
-     - 
+     - 77.7% with the partitions
+   * - release-1.1
+     - ``pe_cluster``
+     - routed, sign-off PASS with the release bars, clean checkout of 21f7312
+     - +66.4
+     - 0
+     - +9.2 (FF)
+     - 8 (global route)
+     - 0
+     - 4,337 um2 cells, 62.1%
+   * - release-1.1
+     - ``vision_array``
+     - routed, ECO, sign-off PASS with the release bars, clean checkout of
+       21f7312
+     - +115.8
+     - 0
+     - +4.3 (FF)
+     - 35 (global route)
+     - 0
+     - 77.7% with the partitions
 
 The main figures of the last whole sign-off run of each level are kept in
 runs/signoff.csv, which the sign-off command writes.
@@ -215,3 +234,4 @@ Records
    signoff-6
    release-1.0
    signoff-7
+   release-1.1
