@@ -197,7 +197,8 @@ from a reset of all domains.
        sign-off: 12 ps before routing, 2 ps more at the SRAM inputs, and a
        repair after detailed routing on each register's calibrated reading,
        to 10 ps.
-     - signoff-7 (hold check at FF and the buffer classification)
+     - signoff-7 (hold check at FF and the buffer classification);
+       release-1.1
    * - R21
      - The scan chains were stitched by location before the clock tree, so
        most links crossed between leaves and about 27,000 hold buffers sat on
@@ -205,27 +206,28 @@ from a reset of all domains.
      - serious
      - The chains are stitched again after the tree, leaf by leaf, and cross
        between leaves only where a leaf ends.
-     - signoff-7 (scan shift check through every chain)
+     - signoff-7 (scan shift check through every chain); release-1.1
    * - R22
      - The don't-use list barred the kit's hold buffers with the other
        ``xp`` cells, so every hold fix was a chain of ``BUFx2`` and
        ``BUFx4``.
      - minor
      - Hold repair alone takes ``HB1xp67`` to ``HB4xp67``.
-     - signoff-7 (buffer classification)
+     - signoff-7 (buffer classification); release-1.1
    * - R23
      - Timing-driven placement kept its own buffers on every net it timed
        (4,879 in the partition, 5,912 at the top), most on paths that met.
      - serious
      - Placement keeps none. Repair after placement buffers for the limits
        and setup repair after the tree aims at 40 ps of slack.
-     - signoff-7 (slack at SS and the buffer classification)
+     - signoff-7 (slack at SS and the buffer classification);
+       release-1.1
    * - R24
      - The layout tool's noise cures buffered about 2,900 of the top's nets
        over the partitions, for crosstalk that no check or limit covers.
      - minor
      - The cures are off. Crosstalk stays unchecked and is listed as open.
-     - signoff-7 (buffer classification)
+     - signoff-7 (buffer classification); release-1.1
    * - R25
      - ``ex2_shr`` and ``ex2_rdacc`` drove about 48 and 43 loads in every PE
        through rebuffer trees, at the start of the partition's worst setup
@@ -233,7 +235,8 @@ from a reset of all domains.
      - minor
      - Four copies of ``ex2_shr``, each driving half of one bit reversal of a
        single right shifter, and two of ``ex2_rdacc``.
-     - partition and top benches, coverage and mutants; signoff-7
+     - partition and top benches, coverage and mutants; signoff-7;
+       release-1.1
    * - R26
      - After routing, the layout tool's own extraction read the hold of
        registers behind the partition's south clock gates up to 15 ps better
@@ -242,7 +245,7 @@ from a reset of all domains.
      - The routed repair reads each register on the open tool's extraction
        with the kit's rules and the platform's via resistance, as sign-off
        extracts, and repairs where that reading misses 10 ps.
-     - signoff-7 (hold check at FF)
+     - signoff-7 (hold check at FF); release-1.1
    * - R27
      - The partition's trunk rule gave M3 a wide wire that tapers into each
        pin, and a taper joins a wide and a narrow wire in one shape, which
@@ -251,4 +254,4 @@ from a reset of all domains.
        routing check.
      - minor
      - The trunk rule keeps M3 at its own width; M2 and M4 stay wide.
-     - signoff-7 (routing check)
+     - signoff-7 (routing check); release-1.1

@@ -15,7 +15,7 @@ The behaviour behind the ports is given in the *Vision processor array
 specification*, and the ports, registers and handshakes in the *Vision
 processor array interface*. A figure of the layout names the run that made it,
 as in the run table. The figures of the current layout come from the
-release 1.0 run and are collected in the table of figures near the end.
+release 1.1 run and are collected in the table of figures near the end.
 
 Outline and pins
 ----------------
@@ -446,10 +446,11 @@ domains. The block has 38 chains on ``scan_in`` and ``scan_out``:
      - the register port
      - ``clk_reg``
 
-The flip-flops of one clock are cut into stripes of equal count from west to
-east, one chain each, and the chains of a clock differ in length by one
-flip-flop at most. Each
-chain runs north and back, and starts and ends near the south edge. Reset
+Since release 1.1 the chains are stitched after the clock tree, clock leaf
+by clock leaf (specification, section Scan chain order). The leaves of one
+clock are cut into bands from west to east, one chain each, and the chains of
+a clock differ in length by one flip-flop at most. Each chain runs north and
+back, and starts and ends near the south edge. Reset
 synchronizer flip-flops are not on any chain. No run record gives the chain
 lengths yet. ``make check-scan`` writes those of the current layout to
 ``build/checks/scan/vision_array.lengths``.
@@ -532,9 +533,10 @@ outlines.
 Figures of the current layout
 -----------------------------
 
-The figures come from the release 1.0 run (commit cae0144), one ``make
-signoff SIGNOFF_ARGS=--release`` from a clean checkout; run signoff-6 (commit
-7e07933) gave the same figures.
+The figures come from the release 1.1 run (commit 21f7312), one ``make
+signoff SIGNOFF_ARGS=--release`` from a clean checkout; the recording run
+signoff-7 (commit a62acd3) gave the same figures. Release 1.0's figures are in
+its run record (*release-1.0*).
 
 .. list-table::
    :header-rows: 1
@@ -547,37 +549,37 @@ signoff SIGNOFF_ARGS=--release`` from a clean checkout; run signoff-6 (commit
      - PASS, PASS
    * - die area of the block
      - 62,000 um2 at most
-     - 61,571.6 um2
+     - 61,541.6 um2
    * - setup slack at SS, derated
      - 0 ps or more
-     - +49.5 ps partition, +104.2 ps top
+     - +66.4 ps partition, +115.8 ps top
    * - hold slack at FF, derated
      - 0 ps or more
-     - +16.5 ps partition, +5.3 ps top
+     - +9.2 ps partition, +4.3 ps top
    * - flat timing across both levels, every mode and corner
      - 0 ps or more
-     - setup +49.5 ps, hold +13.9 ps
+     - setup +66.4 ps, hold +9.2 ps
    * - core clock insertion, flat, without derates
      - 595 ps
-     - 347.3 ps at most (SS)
+     - 326.0 ps at most (SS)
    * - core clock skew, flat, without derates
      - 100 ps
-     - 58.7 ps at most (FF)
+     - 42.0 ps at most (FF)
    * - clock wire above the leaf buffers on its trunk layers
      - 95% or more
-     - 97.3% partition, 96.7% top
+     - 97.6% of 2,976 um partition, 97.1% of 2,343 um top
    * - static drop, partition, ``VDD``
      - 0.6%
      - 0.22%
    * - static drop, top
      - 1.4%
-     - 0.89% ``VDD``, 0.80% ``VSS``, at the middle of the partitions
+     - 0.88% ``VDD``, 0.79% ``VSS``, at the middle of the partitions
    * - static drop, top, FIFO SRAMs at 1.5 times their power
      - 1.4%
-     - 0.89% ``VDD``, 1.02% ``VSS`` at the east FIFO SRAM (``make ir-sensitivity``)
+     - 0.88% ``VDD``, 1.04% ``VSS`` at the east FIFO SRAM (``make ir-sensitivity``)
    * - power on the workload, estimate
      -
-     - 18.7 mW partition, 103.3 mW block
+     - 18.5 mW partition, 102.7 mW block
    * - DRC, LVS
      - clean
      - 0 and LVS passes at both levels
@@ -585,10 +587,11 @@ signoff SIGNOFF_ARGS=--release`` from a clean checkout; run signoff-6 (commit
 Limits of the kit's checks
 --------------------------
 
-The sign-off command runs the DRC deck on a draw of windows of each die: 36
-of the partition's 98 and 130 of the top's 646 in the release 1.0 run. Further
-draws on the same GDS files are listed in the run record *release-1.0*
-(section Extra DRC draws); windows that no draw took were not checked.
+The sign-off command runs the DRC deck on a draw of windows of each die: 36 of
+the partition's 98 and 130 of the top's 646 in the release 1.1 run. Further
+draws on the same GDS files, listed in the run record *release-1.1* (section
+Extra DRC draws), took 89 of the partition's 98 windows and 298 of the top's
+646 together; windows that no draw took were not checked.
 
 The sign-off's ASAP7 decks have no antenna rules and no device-level LVS
 (*Vision processor array*, section Open items). No antenna check was therefore

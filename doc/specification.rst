@@ -886,10 +886,13 @@ exchange pins are on the west and east edges at the height of the partitions'
 exchange pins. All other pins are on the south edge.
 
 The top's own logic synthesized to 24,906 cells (run route-1), against
-the plan's estimate of 14,000. The egress packer takes about half of them,
-with its four capture sets of 576 bits and its beat queue. The line numbering
-of dropped lines added about 1,100 (23,798 in run signoff-4). The count stays
-within the specification's size limit for the top.
+the plan's estimate of 14,000, and to 24,899 since release 1.0. The egress
+packer takes about two thirds of them, with its four capture sets of 576 bits
+and its beat queue: by ``make count-units`` on release 1.1's layout, 16,975
+of the 24,142 synthesized cells that the layout keeps, and 20,193 of the
+top's 30,547 placed cells (run release-1.1). The line numbering of dropped
+lines added about 1,100 (23,798 in run signoff-4). The count stays within the
+specification's size limit for the top.
 
 The die is 332.0 x 185.2 um: two margins of 1.08 um, the store (20.33 um),
 four partitions (69.27 um each) and five channels of 6.48 um across, and the
