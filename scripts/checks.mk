@@ -11,9 +11,11 @@ CHECK_LEVELS := $(PARTITION_DESIGN) $(TOP_DESIGN)
 CHECK_CLOCK := clk_core
 ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
 
-.PHONY: project-checks check-flat-timing check-flat-parasitics check-clocks check-trunk check-floorplan-targets CHECKS_ALWAYS ir-sensitivity count-instances
+.PHONY: project-checks check-flat-timing check-flat-parasitics check-clocks check-trunk check-floorplan-targets check-spares \
+  CHECKS_ALWAYS ir-sensitivity count-instances
 
-project-checks: check-flat-timing check-flat-parasitics check-clocks check-trunk check-floorplan-targets count-instances
+project-checks: check-flat-timing check-flat-parasitics check-clocks check-trunk check-floorplan-targets check-spares \
+  count-instances
 
 # Run every check each time
 # The logs do not list the layouts and netlists among their prerequisites,
@@ -24,7 +26,7 @@ CHECKS_ALWAYS:
 # Run one check script into a log, and show its figures
 # $(1) tool, $(2) script, $(3) what is checked; CHECK_ENVIRONMENT is set for each log.
 # A run passes only if the script exits without error and says PASS.
-CHECK_LINES = ^(  [A-Za-z]|flat timing|clock|parasitics|starting|final|SLVT|channels|PASS|FAIL|Error|\[ERROR)
+CHECK_LINES = ^(  [A-Za-z]|flat timing|clock|parasitics|starting|final|SLVT|channels|spare|distances|PASS|FAIL|Error|\[ERROR)
 define check_run
 	@echo "$(3), logged in $@"
 	@mkdir -p $(@D)
@@ -87,13 +89,14 @@ check-clocks: $(CLOCK_LOGS)
 # Final layouts and the views that they need
 FINAL_DEF_$(PARTITION_DESIGN) ?= build/$(PARTITION_DESIGN)/final/$(PARTITION_DESIGN).def
 FINAL_DEF_$(TOP_DESIGN) ?= build/$(TOP_DESIGN)/final/$(TOP_DESIGN).def
+FINAL_LEF_$(PARTITION_DESIGN) ?= build/$(PARTITION_DESIGN)/final/$(PARTITION_DESIGN).lef
 CELL_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach threshold,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(threshold)_1x_220121a.lef)
 MACROS_$(PARTITION_DESIGN) := fakeram_256x64
 MACROS_$(TOP_DESIGN) := fakeram7_2048x39 fakeregfile_128x64
 MACRO_LEFS_$(PARTITION_DESIGN) = $(foreach macro,$(MACROS_$(PARTITION_DESIGN)),$(ASAP7_DIR)/lef/$(macro).lef)
 MACRO_LEFS_$(TOP_DESIGN) = $(foreach macro,$(MACROS_$(TOP_DESIGN)),$(ASAP7_DIR)/lef/$(macro).lef) \
-  build/$(PARTITION_DESIGN)/final/$(PARTITION_DESIGN).lef
+  $(FINAL_LEF_$(PARTITION_DESIGN))
 layout_environment = CHECK_DESIGN=$* CHECK_DEF=$(FINAL_DEF_$*) CHECK_LEFS="$(CELL_LEFS) $(MACRO_LEFS_$*)"
 
 # Trunk layers of the core clock tree, from the specification's clock tree
@@ -125,6 +128,19 @@ $(FLOORPLAN_LOGS): $(CHECKS_DIR)/floorplan/%.log: scripts/check_floorplan_target
 	$(call check_run,$(OPENROAD),scripts/check_floorplan_targets.tcl,floorplan targets of $*)
 
 check-floorplan-targets: $(FLOORPLAN_LOGS)
+
+# Distance from every register to the nearest spare flip-flop on its clock
+# and to the nearest spare gate of each kind
+SPARE_CLOCKS_$(PARTITION_DESIGN) := clk_core
+SPARE_CLOCKS_$(TOP_DESIGN) := clk_core clk_pix clk_reg
+SPARE_LOGS := $(foreach level,$(CHECK_LEVELS),$(CHECKS_DIR)/spares/$(level).log)
+
+$(SPARE_LOGS): CHECK_ENVIRONMENT = $(layout_environment) CHECK_LIBS="$(TRUNK_LIBS)" \
+  CHECK_SDC=$(CHECK_CONSTRAINTS)/$*_func.sdc CHECK_CLOCKS="$(SPARE_CLOCKS_$*)" SPARE_DISTANCE_MAX=15
+$(SPARE_LOGS): $(CHECKS_DIR)/spares/%.log: scripts/check_spares.tcl CHECKS_ALWAYS
+	$(call check_run,$(OPENROAD),scripts/check_spares.tcl,spare cells of $*)
+
+check-spares: $(SPARE_LOGS)
 
 # Static drop of the top with the FIFO SRAMs at one and a half times their power
 # Sign-off adds the configured macro power to what the SRAM's Liberty gives
