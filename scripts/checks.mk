@@ -164,10 +164,11 @@ ir-sensitivity:
 	    --out $(SIGNOFF_OUT)/$(TOP_DESIGN).ir_sensitivity
 
 # Placed instances of all levels
-# Standard cells count with buffers, clock tree and scan cells, and without
-# fill, decap and tap cells. SRAMs count apart. Each level counts once for
-# every copy placed above it.
+# Standard cells count with buffers, clock tree, scan and spare cells, and
+# without fill, decap and tap cells. SRAMs count apart, and the spares are
+# also shown apart. Each level counts once for every copy placed above it.
 INSTANCE_LOG = $(CHECKS_DIR)/instances.log
+PLACED_TARGET := 118000
 
 $(INSTANCE_LOG): scripts/count_instances.py CHECKS_ALWAYS
 	@echo "placed instances of all levels, logged in $@"
@@ -175,7 +176,7 @@ $(INSTANCE_LOG): scripts/count_instances.py CHECKS_ALWAYS
 	@$(PYTHON) scripts/count_instances.py \
 	    $(foreach level,$(CHECK_LEVELS),--level $(level)=$(FINAL_DEF_$(level)) \
 	      --synth $(level)=build/$(level)/synth/$(level).v) \
-	    --macros "$(MACROS_$(PARTITION_DESIGN)) $(MACROS_$(TOP_DESIGN))" > $@.part 2>&1; status=$$?; \
+	    --macros "$(MACROS_$(PARTITION_DESIGN)) $(MACROS_$(TOP_DESIGN))" --target $(PLACED_TARGET) > $@.part 2>&1; status=$$?; \
 	    cat $@.part; [ $$status -eq 0 ] && grep -q '^PASS' $@.part
 	@mv $@.part $@
 

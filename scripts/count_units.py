@@ -6,9 +6,12 @@
 # cells without a name (_123_), and layout names its buffers by the step that
 # added them; each such cell belongs to the unit that most of its loads belong
 # to, traced forward through other such cells to a named cell or a port.
+# Spare cells take no vote, because only the tree, the scan chains and their
+# tie cells reach them.
 # A cell whose name the synthesized netlist has came from synthesis; any other
 # was added by layout: hold buffers (hold*), clock tree cells (clkbuf*,
-# clock_*) and repair cells (the rest). Fill, decap and tap cells, SRAMs and
+# clock_*) and repair cells (the rest). Spare cells (spare_CLUSTER_KIND_COPY)
+# form a unit and a kind of their own. Fill, decap and tap cells, SRAMs and
 # partitions are not counted, as in the placed instance count.
 
 import argparse
@@ -24,6 +27,9 @@ NETLIST_CELL = re.compile(r"^\s+(\w+_ASAP7_75t_(?:L|R|SL))\s+(\S+)\s*\(")
 PE = re.compile(r"^gen_group\[\d+\]\.gen_pe\[\d+\]\.(u_\w+)[./]")
 UNIT = re.compile(r"^(u_[A-Za-z0-9_]+)(?:[./\[]|$)")
 ANONYMOUS = re.compile(r"^_\d+_(?:_\d+)?$")
+SPARE = re.compile(r"(?:^|[./])spare_[^./]*$")
+SPARE_NAME = re.compile(r"(?:^|[./])spare_.+_(?:inv|nand2|nor2|andor|orand|xor2|buf|flop|tie)_\d+$")
+SPARE_UNIT = "(spare cells)"
 
 
 def fail(message):
@@ -118,7 +124,17 @@ def read_netlist(path):
     return names
 
 
+def is_spare(name):
+    if not SPARE.search(name):
+        return False
+    if not SPARE_NAME.search(name):
+        fail(f"spare cell {name} is not named spare_CLUSTER_KIND_COPY")
+    return True
+
+
 def named_unit(name, level):
+    if is_spare(name):
+        return SPARE_UNIT
     match = PE.match(name)
     if match:
         return "PE (" + match.group(1) + ")"
@@ -133,6 +149,8 @@ def named_unit(name, level):
 
 
 def added_kind(name):
+    if is_spare(name):
+        return "spare"
     if name.startswith("hold"):
         return "hold"
     if name.startswith("clkbuf") or name.startswith("clock_"):
@@ -180,10 +198,13 @@ def count_level(level, path, synthesized, outputs, blocks, macros):
         if name in trail:
             return "(loop)"
         trail.add(name)
+        own_loads = [load for load in loads.get(name, []) if load.startswith("(") or not is_spare(load)]
         votes = collections.Counter(
-            load if load.startswith("(") else unit_of(load, trail) for load in loads.get(name, []))
+            load if load.startswith("(") else unit_of(load, trail) for load in own_loads)
         trail.discard(name)
-        if not votes:
+        if not votes and loads.get(name):
+            unit = "(to spare cells)"
+        elif not votes:
             unit = "(no load)"
         else:
             ranked = sorted(votes.items(), key=lambda item: (-item[1], item[0]))
@@ -196,7 +217,7 @@ def count_level(level, path, synthesized, outputs, blocks, macros):
     table = collections.defaultdict(collections.Counter)
     for name in sorted(counted):
         unit = unit_of(name, set())
-        kind = "synthesis" if name in synthesized else added_kind(name)
+        kind = "synthesis" if name in synthesized and not is_spare(name) else added_kind(name)
         table[unit][kind] += 1
     removed = len(synthesized - set(components))
     return table, len(counted), shared, removed
@@ -221,25 +242,27 @@ def main():
             fail(f"no synthesized netlist for {name}")
     outputs = read_directions(arguments.lef)
     macros = set(arguments.macros.split())
-    kinds = ["synthesis", "hold", "repair", "clock"]
+    kinds = ["synthesis", "hold", "repair", "clock", "spare"]
+    widths = (16, 7, 8, 7, 7)
     total = 0
     for name, path in levels:
         print(f"reading {path} and {netlists[name]}")
         table, counted, shared, removed = count_level(
             name, path, read_netlist(netlists[name]), outputs, set(names), macros)
         print(f"== {name}: {counted} placed standard cells")
-        print(f"{'unit':<34}{'placed':>8}{'from synthesis':>16}{'hold':>7}{'repair':>8}{'clock':>7}")
+        print(f"{'unit':<34}{'placed':>8}{'from synthesis':>16}{'hold':>7}{'repair':>8}{'clock':>7}{'spare':>7}")
         rows = sorted(table.items(), key=lambda item: (-sum(item[1].values()), item[0]))
         for unit, kinds_of in rows:
             print(f"{unit:<34}{sum(kinds_of.values()):>8}"
-                  + "".join(f"{kinds_of[kind]:>{width}}" for kind, width in zip(kinds, (16, 7, 8, 7))))
+                  + "".join(f"{kinds_of[kind]:>{width}}" for kind, width in zip(kinds, widths)))
         sums = collections.Counter()
         for kinds_of in table.values():
             sums.update(kinds_of)
         print(f"{'all units':<34}{sum(sums.values()):>8}"
-              + "".join(f"{sums[kind]:>{width}}" for kind, width in zip(kinds, (16, 7, 8, 7))))
+              + "".join(f"{sums[kind]:>{width}}" for kind, width in zip(kinds, widths)))
         print(f"{shared} unnamed cells have loads in more than one unit and count for the unit "
               f"with most; layout removed {removed} cells of synthesis")
+        print(f"{sums['spare']} spare cells, counted in the {counted} placed standard cells")
         if sum(sums.values()) != counted:
             fail(f"{name}: the units hold {sum(sums.values())} cells, not {counted}")
         if table.get("(loop)") or table.get("(no load)"):
