@@ -7,7 +7,7 @@
 # added them; each such cell belongs to the unit that most of its loads belong
 # to, traced forward through other such cells to a named cell or a port.
 # Spare cells take no vote, because only the tree, the scan chains and their
-# tie cells reach them.
+# tie cells reach them, and a cell that drives spares alone counts apart.
 # A cell whose name the synthesized netlist has came from synthesis; any other
 # was added by layout: hold buffers (hold*), clock tree cells (clkbuf*,
 # clock_*) and repair cells (the rest). Spare cells (spare_CLUSTER_KIND_COPY)
