@@ -236,7 +236,8 @@ from a reset of all domains.
      - Four copies of ``ex2_shr``, each driving half of one bit reversal of a
        single right shifter, and two of ``ex2_rdacc``.
      - partition and top benches, coverage and mutants; signoff-7;
-       release-1.1
+       release-1.1; since then the partition's faults check, with each copy
+       that the mutants missed stuck at 0 and at 1
    * - R26
      - After routing, the layout tool's own extraction read the hold of
        registers behind the partition's south clock gates up to 15 ps better
