@@ -95,15 +95,22 @@ if {$step eq "time"} {
         {*}$annotate
     }
 
-    # Write every endpoint slack
+    # Write every endpoint slack with the kind of its cell
+    # A block whose master is one of the project's levels is a hardened
+    # partition, and any other block an SRAM.
+    set blocks [setting CORRELATE_BLOCKS none]
     set channel [open $out.tsv w]
     foreach side {max min} {
         set count 0
         foreach end [sta::find_timing_paths -path_delay $side -group_path_count 100000000] {
             set pin [$end pin]
-            set macro 0
-            if {![$pin is_top_level_port]} { set macro [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock] }
-            puts $channel [join [list slack $side [$end check_role] $macro [format %.6f [expr {[$end slack] * 1e9}]] \
+            set kind port
+            if {![$pin is_top_level_port]} {
+                set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+                set kind cell
+                if {[$master isBlock]} { set kind [expr {[$master getName] in $blocks ? "partition" : "sram"}] }
+            }
+            puts $channel [join [list slack $side [$end check_role] $kind [format %.6f [expr {[$end slack] * 1e9}]] \
                 [sta::get_full_name $pin]] \t]
             incr count
         }
@@ -128,6 +135,7 @@ set fitted [setting CORRELATE_FITTED]
 set unmatched_limit [setting CORRELATE_UNMATCHED_LIMIT 10]
 set corners [setting CORRELATE_CORNERS "SS FF"]
 set cases {global_routing placement signoff_spef flow_spef global_routing_after placement_after}
+set group_label [dict create cell "standard cells" sram "SRAM inputs" partition "partition inputs" port "output ports"]
 set case_label [dict create global_routing "GRT estimate" placement "placement estimate" signoff_spef "sign-off SPEF" \
     flow_spef "flow 6_final.spef" global_routing_after "GRT estimate, kit rules" placement_after "placement estimate, kit rules"]
 
@@ -142,12 +150,13 @@ proc slacks {file} {
             slack {
                 if {[llength $fields] == 7} {
                     lassign $fields - side role port value pin
-                    set macro 0
+                    set kind ""
                 } elseif {[llength $fields] == 6} {
-                    lassign $fields - side role macro value pin
+                    lassign $fields - side role kind value pin
+                    if {$kind ni {cell sram partition port}} { fail "$file: unknown endpoint kind: $line" }
                 } else { fail "$file: unparsed line: $line" }
                 if {![string is double -strict $value]} { fail "$file: unparsed slack: $line" }
-                dict set found $side [plain $pin] [list $value $role $macro]
+                dict set found $side [plain $pin] [list $value $role $kind]
             }
             worst { dict set worst [lindex $fields 1] [lindex $fields 2] }
             end { set ended 1 }
@@ -351,6 +360,8 @@ lappend lines "# build $signoff (sign-off), routed $def"
 lappend lines "# Slack differences are the flow's session minus sign-off's sta.tsv, per matched endpoint, in ps."
 lappend lines "# p5 and p95 are nearest-rank percentiles. 'sign-off SPEF' times sign-off's own extraction in the layout"
 lappend lines "# tool, so its row is the timer's share of the gap, and the rows above it add the parasitics' share."
+lappend lines "# The indented rows under a case split its endpoints by cell: standard cells, SRAMs, hardened partitions"
+lappend lines "# and output ports."
 lappend lines ""
 
 # Compare endpoint slacks
@@ -363,15 +374,15 @@ foreach corner $corners {
         lassign [slacks $runs/$corner.$case.tsv] session session_worst
         foreach side {max min} check {setup hold} {
             set unmatched 0
-            foreach groups {all sram} {
+            foreach groups {all cell sram partition port} {
                 set differences {}
                 set flow_worst ""
                 set golden_subset ""
                 dict for {pin record} [dict get $golden $side] {
                     lassign $record golden_value golden_role
                     if {![dict exists $session $side $pin]} { if {$groups eq "all"} { incr unmatched }; continue }
-                    lassign [dict get $session $side $pin] value role macro
-                    if {$groups eq "sram" && !$macro} continue
+                    lassign [dict get $session $side $pin] value role kind
+                    if {$groups ne "all" && $kind ne $groups} continue
                     lappend differences [expr {($value - $golden_value) * 1e3}]
                     if {$flow_worst eq "" || $value < $flow_worst} { set flow_worst $value }
                     if {$golden_subset eq "" || $golden_value < $golden_subset} { set golden_subset $golden_value }
@@ -390,7 +401,7 @@ foreach corner $corners {
                 }
                 lassign [statistics $differences] mean p5 p95 low high
                 lappend lines [format "  %-28s %-6s %5d %8.1f %8.1f %7.1f %7.1f %7.1f %7.1f %7.1f" \
-                    [expr {$groups eq "all" ? [dict get $case_label $case] : "  SRAM inputs"}] $check \
+                    [expr {$groups eq "all" ? [dict get $case_label $case] : "  [dict get $group_label $groups]"}] $check \
                     [llength $differences] [expr {$flow_worst * 1e3}] [expr {$golden_subset * 1e3}] \
                     $mean $p5 $p95 $low $high]
             }

@@ -16,6 +16,7 @@ CORRELATE_UNMATCHED_LIMIT ?= 10
 CORRELATE_WORK ?= build/correlation/$(CORRELATE_LEVEL)
 CORRELATE_TABLE ?= $(CORRELATE_WORK)/correlation.txt
 CORRELATE_JOBS ?= 4
+CORRELATE_BLOCKS ?= $(filter-out $(CORRELATE_LEVEL),$(LEVELS))
 
 # The flow's databases are the layout tool's own, so that tool times them
 CORRELATE_TOOL ?= $(or $(OPENROAD_EXE),$(shell $(MAKE) -s --no-print-directory -f tools/layout.mk \
@@ -31,7 +32,8 @@ correlate_parasitics = $(if $(filter signoff_spef,$(1)),$(abspath $(CORRELATE_SI
   $(filter flow_spef,$(1)),$(abspath $(CORRELATE_FINAL))/6_final.spef,$(patsubst %_after,%,$(1))))
 correlate_rc = $(abspath $(if $(filter %_after,$(1)),$(CORRELATE_RC),$(CORRELATE_PLATFORM_RC)))
 
-CORRELATE_ENVIRONMENT = CORRELATE_SIGNOFF=$(abspath $(CORRELATE_SIGNOFF)) CORRELATE_MODE=func PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
+CORRELATE_ENVIRONMENT = CORRELATE_SIGNOFF=$(abspath $(CORRELATE_SIGNOFF)) CORRELATE_MODE=func PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+  CORRELATE_BLOCKS="$(CORRELATE_BLOCKS)"
 
 .PHONY: correlate-parasitics correlate-runs CORRELATE_ALWAYS
 
