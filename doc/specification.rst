@@ -1028,6 +1028,77 @@ where slack is short of its margin. The layout tool's noise cures are off:
 sign-off times without crosstalk and no limit asks for noise margins, and at
 the top they had buffered about 2,900 nets over the partitions.
 
+Margins at the top
+~~~~~~~~~~~~~~~~~~
+
+The top takes every margin above, because the settings of the flow that
+hold them are shared by both levels and the top's own settings change none.
+Its own correlation with sign-off was measured on release 1.1's routed top
+(``runs/release-1.1/correlation_vision_array.txt``, run record
+*release-1.1*, section Correlation with sign-off). A gap there is the flow's
+slack less sign-off's at one endpoint, so sign-off's slack stays positive
+where the flow's margin is at least the gap. At the standard cells and SRAM
+inputs the gaps lie within the margins that the partition derived. The
+partitions' inputs are the exception: the estimate reads their hold 10.3
+ps better than sign-off on average at FF, with hardly any reading worse,
+because sign-off's extraction puts the clock at the partitions' clock pins
+later than the estimate does (13.1 ps later on the M6 and M7 spine at the
+top's worst hold path). The routed repair calibrates only registers, so it
+does not see this gap either. The partition's own gaps on the same release
+(``runs/release-1.1/correlation_pe_cluster.txt``) are of the same size at
+its standard cells (+6.3 ps at the 95th percentile, +17.4 ps at most), and
+its SRAM inputs read worse than at sign-off on average.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Margin
+     - Now
+     - Gap at the top (mean, p95, max)
+     - Top needs
+   * - hold before routing, standard cells
+     - 12 ps
+     - +0.2, +2.6, +12.0 ps
+     - 12 ps, as now
+   * - hold before routing, SRAM inputs
+     - 14 ps (12 ps and 2 ps of uncertainty)
+     - +3.7, +10.7, +13.9 ps
+     - 14 ps, as now
+   * - hold before routing, partition inputs
+     - 12 ps
+     - +10.3, +15.8, +20.7 ps
+     - 21 ps, 9 ps more than now
+   * - hold after detailed routing, partition inputs
+     - 10 ps, not calibrated
+     - +9.3, +12.9, +15.4 ps
+     - 16 ps, 6 ps more than now
+   * - hold after detailed routing, standard cells
+     - 10 ps, calibrated per register
+     - +0.1, +1.4, +9.2 ps
+     - 10 ps, as now
+   * - hold after detailed routing, SRAM inputs
+     - 10 ps
+     - +2.6, +5.7, +8.6 ps
+     - 10 ps, as now
+   * - setup before routing, standard cells
+     - 40 ps
+     - -2.5, +12.7, +37.1 ps at SS
+     - 40 ps, as now
+   * - setup after detailed routing, standard cells
+     - 40 ps
+     - -4.4, +3.0, +12.6 ps at SS
+     - 13 ps, so 40 ps keeps 27 ps more
+
+Hold gaps are at FF, the estimate is the global route's with the kit's
+rules, and the routed gap is read on the layout tool's own extraction. The
+partition inputs need their margin at the worst end of the gap, not at the
+95th percentile as the partition's registers do, because the gap is an
+offset that almost every input shares, and a margin on the 888 partition
+inputs alone pads no register. The clock's hold uncertainty of
+8 ps (``CLOCK_HOLD_UNCERTAINTY``) is the constraints' own and is not a margin
+of the correlation. The top's setup slack at sign-off, +115.8 ps, leaves the
+setup margins without effect in release 1.1.
+
 Scan chain order
 ~~~~~~~~~~~~~~~~
 

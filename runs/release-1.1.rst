@@ -435,6 +435,162 @@ top). The cells without a load are tie cells (``TIELOx1``) whose nets
 reach nothing, 8 in each partition and 6 at the top, which the layout keeps
 at the cost of their area and leakage.
 
+Correlation with sign-off
+-------------------------
+
+``make correlate-parasitics`` (commit 19d6cf5, after this release) measured
+the flow's estimates and extraction against sign-off on this run's build,
+endpoint by endpoint at SS and FF, at both levels with
+``CORRELATE_JOBS=3`` (``runs/release-1.1/correlation_vision_array.txt`` and
+``correlation_pe_cluster.txt``). The clone that made this run is no longer
+on the machine, and sign-off's timing scripts name its folder. The correlation
+therefore read the build through links in a folder of its own: the
+layouts, sign-off's extraction and endpoint slacks and the partition's
+timing views are this run's files, and the two timing scripts of each level
+are copies in which the clone's folder is replaced by an export of 21f7312.
+The partition's figures equal those of signoff-7's correlation
+(``runs/signoff-7/correlation.txt``), whose layout this run repeated byte for
+byte. Each case is now also split by the kind of endpoint.
+
+A gap is the flow's slack less sign-off's at one endpoint, so a positive gap
+means that the flow reads the endpoint better than sign-off. The rows that
+decide the margins are hold at FF and setup at SS, on the global-route
+estimate with the kit's rules (the last repair before routing) and on the
+layout tool's own extraction of the routed layout (``6_final.spef``, the
+extraction that the routed repair works on):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints, check, parasitics
+     - Top: mean, p95, max (ps)
+     - Partition: mean, p95, max (ps)
+   * - standard cells, hold, estimate
+     - +0.2, +2.6, +12.0 (12,578)
+     - +0.8, +6.3, +17.4 (8,939)
+   * - SRAM inputs, hold, estimate
+     - +3.7, +10.7, +13.9 (212)
+     - -4.9, -0.2, +6.5 (148)
+   * - partition inputs, hold, estimate
+     - +10.3, +15.8, +20.7 (888)
+     -
+   * - standard cells, hold, routed
+     - +0.1, +1.4, +9.2
+     - +0.9, +6.6, +12.8
+   * - SRAM inputs, hold, routed
+     - +2.6, +5.7, +8.6
+     - -6.9, -3.8, -2.4
+   * - partition inputs, hold, routed
+     - +9.3, +12.9, +15.4
+     -
+   * - standard cells, setup, estimate
+     - -2.5, +12.7, +37.1 (12,597)
+     - -4.3, +1.6, +36.2 (8,939)
+   * - standard cells, setup, routed
+     - -4.4, +3.0, +12.6
+     - -4.3, +2.0, +13.1
+   * - SRAM and partition inputs, setup, estimate
+     - +9.3 and +7.4 at most
+     - +4.0 at most
+
+On sign-off's own extraction the layout tool's timer reads no standard cell,
+SRAM or partition input of the top more than 0.9 ps better than sign-off.
+The output ports read up to 60 ps worse than sign-off at both levels even
+there, and never better, which is on the safe side for both checks.
+
+The partition inputs are the only endpoints whose gap is an offset rather
+than a spread: 95% of them read at least 1.0 ps better in the estimate than
+at sign-off. Sign-off's worst hold of the top, +4.3 ps from ``scan_in[10]``
+into ``u_cluster1/scan_in[2]``, lies among them. A path report in the
+correlation's timing session of that path at FF (a one-off, on the
+global-routed layout with the estimate, and on the final layout with
+sign-off's extraction) shows the difference in the capture clock, on the
+spine from ``clk_core`` to the partition's clock pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage to ``u_cluster1/clk_core``
+     - Estimate (ps)
+     - Sign-off's extraction (ps)
+   * - ``clock_root`` (``BUFx24``)
+     - 18.9
+     - 17.6
+   * - ``clock_branch_buffer_west`` (``BUFx24``)
+     - 24.3
+     - 28.0
+   * - ``clock_spine_buffer_west`` (``BUFx16f``)
+     - 21.7
+     - 29.7
+   * - wire to the pin
+     - 2.7
+     - 5.3
+   * - arrival at the clock pin
+     - 69.9
+     - 83.0
+
+The branch and spine stages on M6 and M7 and the wire to the pin take 14.4
+ps more in sign-off's extraction and the root buffer 1.3 ps less, while the
+data arrives within 2 ps of the estimate's. The fit of
+the top's layers to sign-off's extraction gives M6 and M7 1.168 and 1.130
+times the platform's capacitance, where the partition's M6 fits at 0.625
+times. The routed repair calibrates only registers, so it leaves the
+partition inputs at the estimate's reading. The flow's own report after
+detailed routing, on the open tool's extraction with the kit's rules, already
+names them as the thinnest:
+
+.. code-block:: text
+
+    Routed hold: 6227 of 6300 registers read worse by the kit's rules, by up to 8.1
+    Routed hold: worst slack 2.6 by the kit's rules
+      2.6 at u_cluster1/scan_in[2]
+      3.0 at u_cluster3/scan_in[4]
+      3.4 at u_cluster0/exchange_west_in[8]
+
+The specification (section Repair and margins) derives the top's margins
+from these figures. No flow setting was changed.
+
+Faults on the shift-control copies
+----------------------------------
+
+The partition's sign-off configuration plants a fault in each copy of the
+PE's shift controls that the mutant draws of this run did not reach
+(commit 1d8fc23, after this release, on RTL and benches equal to 21f7312's).
+Each patch under ``tests/faults`` holds one copy stuck at 0 or at 1 in every
+PE, and the faults check requires the partition's testbench to fail on it.
+``signoff run signoff/pe_cluster.toml --only faults -j 3`` caught all eight:
+
+.. code-block:: text
+
+    signoff run signoff/pe_cluster.toml --only faults -j 3 --out build/signoff/pe_faults
+    PASS  faults       8 of 8 items passed, 203 s
+    SIGNOFF PARTIAL pe_cluster (not signed off): 1 passed; not run: lock, design, bench, ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Stuck at 0
+     - Stuck at 1
+   * - ``ex2_shr_source_low``
+     - caught, 7 of 8 runs fail
+     - caught, 8 of 8 runs fail
+   * - ``ex2_shr_source_high``
+     - caught, 8 of 8 runs fail
+     - caught, 8 of 8 runs fail
+   * - ``ex2_shr_result_high``
+     - caught, 8 of 8 runs fail
+     - caught, 8 of 8 runs fail
+   * - ``ex2_rdacc_low``
+     - caught, 7 of 8 runs fail
+     - caught, 8 of 8 runs fail
+
+With ``ex2_shr_source_low`` or ``ex2_rdacc_low`` stuck at 0 the workload run
+passes and the seven others fail. Every other fault fails all eight runs.
+The two copies that the draws reached, ``ex2_shr_result_low`` stuck at 0
+and ``ex2_rdacc_high`` stuck at 1, were caught by the run ``resets_any`` of
+this release's mutant check.
+
 Extra DRC draws
 ---------------
 
@@ -510,14 +666,16 @@ Not run
   checked.
 * The mutant runs drew faults on two of the six copies of the PE's shift
   controls (``ex2_shr_result_low`` and ``ex2_rdacc_high``) and caught both;
-  faults on the other four were not drawn.
+  faults on the other four were not drawn. They were planted and caught
+  after the release (section Faults on the shift-control copies).
 * The partition's control mutants: 94 drawn mutants were set aside by the
   command's rule, without proof, and drawn again, since each changes only a
   RAM's idle pins, unused reads, the order of words or scan mode.
 * Timing and power of the SRAMs rest on their abstract and typical-only
   views, and are estimates; power leaves glitches out.
-* The correlation of the flow's estimates with sign-off was measured on the
-  partition only (run record *signoff-7*), not on this run's build and not at
-  the top.
+* The release run measured no correlation of the flow's estimates with
+  sign-off. It was measured afterwards at both levels on this run's build,
+  with copies of sign-off's timing scripts (section Correlation with
+  sign-off).
 * No second release run of 1.1 was made, so the repeatability of this one
   rests on the record comparison with signoff-7 and on the equal DEF files.
