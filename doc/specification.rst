@@ -1067,11 +1067,11 @@ its SRAM inputs read worse than at sign-off on average.
    * - hold before routing, partition inputs
      - 12 ps
      - +10.3, +15.8, +20.7 ps
-     - 21 ps, 9 ps more than now
+     - 21 ps (12 ps and 9 ps of uncertainty), from release 1.2
    * - hold after detailed routing, partition inputs
      - 10 ps, not calibrated
      - +9.3, +12.9, +15.4 ps
-     - 16 ps, 6 ps more than now
+     - 10 ps, calibrated per partition clock pin, from release 1.2
    * - hold after detailed routing, standard cells
      - 10 ps, calibrated per register
      - +0.1, +1.4, +9.2 ps
@@ -1094,7 +1094,12 @@ rules, and the routed gap is read on the layout tool's own extraction. The
 partition inputs need their margin at the worst end of the gap, not at the
 95th percentile as the partition's registers do, because the gap is an
 offset that almost every input shares, and a margin on the 888 partition
-inputs alone pads no register. The clock's hold uncertainty of
+inputs alone pads no register. From release 1.2 the top's flow therefore
+gives the partitions' clock pins a hold uncertainty of 17 ps before routing
+(``PARTITION_HOLD_UNCERTAINTY``, the clock's 8 ps and the 9 ps by which the
+worst gap exceeds the 12 ps margin), and the repair after detailed routing
+calibrates each partition clock pin as it does each register, on the open
+tool's extraction with the kit's rules. The clock's hold uncertainty of
 8 ps (``CLOCK_HOLD_UNCERTAINTY``) is the constraints' own and is not a margin
 of the correlation. The top's setup slack at sign-off, +115.8 ps, leaves the
 setup margins without effect in release 1.1.

@@ -13,3 +13,14 @@ if {[info exists ::clock_tree_built] && [info exists ::env(MACRO_HOLD_UNCERTAINT
     set_clock_uncertainty -hold $::env(MACRO_HOLD_UNCERTAINTY) $macro_clock_pins
   }
 }
+
+# Hold margin of the partition inputs
+# At the top, the estimate reads the clock at the partitions' clock pins
+# earlier than sign-off's extraction, so their inputs take a hold uncertainty
+# of their own that holds the measured gap as well.
+if {[info exists ::clock_tree_built] && [info exists ::env(PARTITION_HOLD_UNCERTAINTY)]} {
+  set partition_clock_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == pe_cluster"] -filter "name == clk_core"]
+  if {[llength $partition_clock_pins] > 0} {
+    set_clock_uncertainty -hold $::env(PARTITION_HOLD_UNCERTAINTY) $partition_clock_pins
+  }
+}

@@ -22,7 +22,7 @@ proc extract_own {name} {
   read_spef $work/$name.spef
 }
 
-# Worst hold slack of each register, in the user's time unit
+# Worst hold slack at each register's or partition's clock pin, in the user's time unit
 proc register_hold_slacks {} {
   set slacks {}
   foreach end [sta::find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
@@ -32,24 +32,27 @@ proc register_hold_slacks {} {
       continue
     }
     set instance [[sta::sta_to_db_inst [$pin instance]] getName]
-    if {[get_pins -quiet $instance/CLK] eq ""} {
+    set clock_pin [lindex [get_pins -quiet [list $instance/CLK $instance/clk_core]] 0]
+    if {$clock_pin eq ""} {
       continue
     }
+    set clock_pin [get_full_name $clock_pin]
     set slack [sta::time_sta_ui [$end slack]]
-    if {![dict exists $slacks $instance] || $slack < [dict get $slacks $instance]} {
-      dict set slacks $instance $slack
+    if {![dict exists $slacks $clock_pin] || $slack < [dict get $slacks $clock_pin]} {
+      dict set slacks $clock_pin $slack
     }
   }
   return $slacks
 }
 
-# Give each register the hold uncertainty that brings the two readings together
+# Give each clock pin the hold uncertainty that brings the two readings together
 # The layout tool's own extraction read the hold slack of some registers, those
 # behind the south clock gates most, up to 15 ps better than the kit's rules in
-# the open tool, which sign-off extracts with. Where it reads a register better,
-# the register's clock pin takes the difference on top of the clock's hold
-# uncertainty, so that a repair on the tool's own extraction aims at the lower
-# reading.
+# the open tool, which sign-off extracts with, and at the top that of the
+# partitions' inputs up to 15 ps better. Where it reads a register or a
+# partition better, its clock pin takes the difference on top of the clock's
+# hold uncertainty, so that a repair on the tool's own extraction aims at the
+# lower reading.
 proc calibrate_routed_hold {} {
   extract_routed reference
   set reference [register_hold_slacks]
@@ -57,19 +60,19 @@ proc calibrate_routed_hold {} {
   set own [register_hold_slacks]
   set ::calibrated_clock_pins {}
   set largest 0.0
-  dict for {instance slack} $reference {
-    if {![dict exists $own $instance]} {
+  dict for {clock_pin slack} $reference {
+    if {![dict exists $own $clock_pin]} {
       continue
     }
-    set gap [expr {[dict get $own $instance] - $slack}]
+    set gap [expr {[dict get $own $clock_pin] - $slack}]
     if {$gap <= 0} {
       continue
     }
-    set_clock_uncertainty -hold [expr {$::env(CLOCK_HOLD_UNCERTAINTY) + $gap}] [get_pins $instance/CLK]
-    lappend ::calibrated_clock_pins $instance/CLK
+    set_clock_uncertainty -hold [expr {$::env(CLOCK_HOLD_UNCERTAINTY) + $gap}] [get_pins $clock_pin]
+    lappend ::calibrated_clock_pins $clock_pin
     set largest [expr {max($largest, $gap)}]
   }
-  puts [format "Routed hold: %d of %d registers read worse by the kit's rules, by up to %.1f" \
+  puts [format "Routed hold: %d of %d clock pins read worse by the kit's rules, by up to %.1f" \
           [llength $::calibrated_clock_pins] [dict size $reference] $largest]
 }
 

@@ -68,6 +68,11 @@ export MIN_CLK_ROUTING_LAYER = M6
 export CLOCK_DELAY_STAGES = 6
 export CLOCK_TOP_LEAVES = 14
 
+# Hold margin of the partition inputs
+# Their clock pins take 9 ps more hold uncertainty than the clock's 8 ps
+# before routing, the gap that the correlation with sign-off measured there.
+export PARTITION_HOLD_UNCERTAINTY = 17
+
 # Reports
 export PRE_FINAL_REPORT_TCL = $(LAYOUT_SCRIPTS)/vision_array_final_rc.tcl
 
