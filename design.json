@@ -19,6 +19,7 @@
   "rtl/line_writer.v",
   "rtl/egress_packer.v",
   "rtl/reg_port.v",
+  "rtl/revision_tie.v",
   "rtl/csr.v",
   "rtl/vision_array.v"
  ],

@@ -6,6 +6,10 @@ SLOTS = 4
 LINE_BYTES = 256
 
 CTRL, START, LOAD, LUT, WINDOW, STATUS, DROPS, FLAGS, LINES = range(9)
+ID = 0x0F
+
+# Block code, all-layer release 1.2 and metal revision 0
+ID_VALUE = 0x5641_1200
 
 NOP, MOV, ADD, SUB, AND, OR, XOR, MUL, MAC, MSU, LDACC, RDACC, CMP, MORPH, \
     OUT, STORE, LUTLD = range(17)
@@ -207,6 +211,8 @@ class VisionModel:
             return int(any(self.flags[0])) | int(any(self.flags[1])) << 1
         if address == LINES:
             return len(self.marks) & 0xFFFF
+        if address == ID:
+            return ID_VALUE
         return self.registers.get(address, 0)
 
     def window(self):

@@ -33,6 +33,11 @@ module csr (
     localparam [7:0] ADDR_DROPS  = 8'h06;
     localparam [7:0] ADDR_FLAGS  = 8'h07;
     localparam [7:0] ADDR_LINES  = 8'h08;
+    localparam [7:0] ADDR_ID     = 8'h0F;
+
+    // Block code, all-layer release 1.2 and metal revision 0
+    localparam [15:0] BLOCK_CODE = 16'h5641;
+    localparam [15:0] REVISION   = 16'h1200;
 
     // Decode the write
     wire       write = csr_req && csr_write;
@@ -100,6 +105,26 @@ module csr (
             flags <= {flag_any[7] || flag_any[5] || flag_any[3] || flag_any[1], flag_any[6] || flag_any[4] || flag_any[2] || flag_any[0]};
     end
 
+    // Revision bits, each from a tie cell of its own
+    wire [15:0] revision;
+
+    revision_tie #(.VALUE(REVISION[0]))  u_revision0  (.value(revision[0]));
+    revision_tie #(.VALUE(REVISION[1]))  u_revision1  (.value(revision[1]));
+    revision_tie #(.VALUE(REVISION[2]))  u_revision2  (.value(revision[2]));
+    revision_tie #(.VALUE(REVISION[3]))  u_revision3  (.value(revision[3]));
+    revision_tie #(.VALUE(REVISION[4]))  u_revision4  (.value(revision[4]));
+    revision_tie #(.VALUE(REVISION[5]))  u_revision5  (.value(revision[5]));
+    revision_tie #(.VALUE(REVISION[6]))  u_revision6  (.value(revision[6]));
+    revision_tie #(.VALUE(REVISION[7]))  u_revision7  (.value(revision[7]));
+    revision_tie #(.VALUE(REVISION[8]))  u_revision8  (.value(revision[8]));
+    revision_tie #(.VALUE(REVISION[9]))  u_revision9  (.value(revision[9]));
+    revision_tie #(.VALUE(REVISION[10])) u_revision10 (.value(revision[10]));
+    revision_tie #(.VALUE(REVISION[11])) u_revision11 (.value(revision[11]));
+    revision_tie #(.VALUE(REVISION[12])) u_revision12 (.value(revision[12]));
+    revision_tie #(.VALUE(REVISION[13])) u_revision13 (.value(revision[13]));
+    revision_tie #(.VALUE(REVISION[14])) u_revision14 (.value(revision[14]));
+    revision_tie #(.VALUE(REVISION[15])) u_revision15 (.value(revision[15]));
+
     // Read the addressed register
     always @(*) begin
         case (csr_addr)
@@ -112,6 +137,7 @@ module csr (
             ADDR_DROPS:  csr_rdata = {28'd0, drops};
             ADDR_FLAGS:  csr_rdata = {30'd0, flags};
             ADDR_LINES:  csr_rdata = {16'd0, lines_complete};
+            ADDR_ID:     csr_rdata = {BLOCK_CODE, revision};
             default:     csr_rdata = 32'd0;
         endcase
     end
