@@ -56,6 +56,17 @@ if {$top eq "pe_cluster"} {
     set_keep_hierarchy -across pe
 }
 
+# Keep the revision tie cells and their nets, so that the read logic takes each bit from
+# its own cell and metal alone can flip it
+if {$top eq "vision_array"} {
+    set revision_ties [get_cells u_csr.u_revision*.tie.u_cell]
+    if {[llength $revision_ties] != 16} {
+        error "found [llength $revision_ties] revision tie cells, not 16"
+    }
+    set_dont_touch $revision_ties
+    set_dont_touch [get_nets u_csr.revision*]
+}
+
 # Constrain
 read_sdc -read_dir /opt/signoff $sdc
 
