@@ -37,8 +37,9 @@ CLOCK_SCRIPTS_pe_cluster = flow/scripts/pe_cluster_clock_trunk.tcl
 CLOCK_SCRIPTS_vision_array = flow/scripts/vision_array_clock_spine.tcl
 FINISH_SCRIPTS_vision_array = flow/scripts/vision_array_final_rc.tcl
 ECO_SCRIPTS_vision_array = flow/scripts/vision_array_eco.tcl
+LAYOUT_SCRIPTS_vision_array = flow/scripts/revision_ties.tcl
 layout_inputs = flow/common.mk flow/$(1)/config.mk tools/layout.mk tools/layout_rc.tcl flow/scripts/functional.sdc \
-  flow/scripts/scan_swap.tcl \
+  flow/scripts/scan_swap.tcl $(LAYOUT_SCRIPTS_$(1)) \
   $(filter-out $(CLOCK_SCRIPTS_$(1)) $(FINISH_SCRIPTS_$(1)) $(ECO_SCRIPTS_$(1)),$(wildcard flow/scripts/$(1)_*.tcl)) \
   constraints/design_rules.sdc $(wildcard constraints/$(1)_*.sdc)
 

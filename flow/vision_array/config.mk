@@ -49,6 +49,12 @@ export POST_PDN_TCL = $(LAYOUT_SCRIPTS)/vision_array_pin_edges.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# Revision tie cells
+# The tie cells of ID are kept from the floorplan's tie repair on, and after
+# global placement each gets a tie of the other polarity beside it.
+export PRE_FLOORPLAN_TCL = $(LAYOUT_SCRIPTS)/revision_ties.tcl
+export PRE_RESIZE_TCL = $(LAYOUT_SCRIPTS)/revision_ties.tcl
+
 # Placement
 export PLACE_DENSITY = 0.65
 
