@@ -40,6 +40,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after the first placement"
 
+# Revision register and the other registers after reset
+[[extra_bench]]
+top = "vision_array_id_tb"
+files = ["tb/vision_array_id_tb.sv"]
+plusargs = ["+seed=3"]
+
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
