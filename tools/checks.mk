@@ -100,3 +100,34 @@ endef
 $(foreach run,$(XPROP_RUNS),$(eval $(call xprop_check,$(run))))
 
 check-xprop: $(foreach run,$(XPROP_RUNS),$(CHECKS_DIR)/xprop/$(run).pass)
+
+# Revision register testbench, on the RTL and on the netlists of both levels
+# The netlists run with the cell models of the scan check. The bench passes
+# only when its last line is BENCH PASS.
+ID_BENCH = tb/vision_array_id_tb.sv
+ID_SEED ?= 3
+ID_RUNS = rtl synth final
+ID_SOURCES_rtl ?= $(XPROP_RTL)
+ID_SOURCES_synth ?= build/pe_cluster/synth/pe_cluster.v build/vision_array/synth/vision_array.v
+ID_SOURCES_final ?= $(SCAN_NETLIST_pe_cluster) build/vision_array/eco/results/asap7/vision_array/base/6_final.v
+
+define id_check
+$(CHECKS_DIR)/id/$(1).pass: $(CHECKS_DIR)/scan/cells.v $(ID_SOURCES_$(1)) $(SCAN_MODELS) $(ID_BENCH)
+	@echo "ID testbench on the $(1) design, logged in $(CHECKS_DIR)/id/$(1).log"
+	@mkdir -p $(CHECKS_DIR)/id
+	@rm -f $$@
+	@$(poppy_run) -nospecify --top vision_array_id_tb +seed=$(ID_SEED) $(CHECKS_DIR)/scan/cells.v $(SCAN_MODELS) \
+	    $(ID_SOURCES_$(1)) $(ID_BENCH) > $(CHECKS_DIR)/id/$(1).log 2>&1 \
+	    || { grep -m 20 -E '^(ERROR|FATAL|BENCH)' $(CHECKS_DIR)/id/$(1).log || tail -n 20 $(CHECKS_DIR)/id/$(1).log; exit 1; }
+	@grep -E '^(ERROR|ID bench|BENCH)' $(CHECKS_DIR)/id/$(1).log
+	@[ "$$$$(grep -v '^$$$$' $(CHECKS_DIR)/id/$(1).log | tail -n 1)" = "BENCH PASS" ]
+	@touch $$@
+endef
+
+$(foreach run,$(ID_RUNS),$(eval $(call id_check,$(run))))
+
+.PHONY: check-id check-id-rtl check-id-synth
+
+check-id: $(CHECKS_DIR)/id/final.pass
+check-id-rtl: $(CHECKS_DIR)/id/rtl.pass
+check-id-synth: $(CHECKS_DIR)/id/synth.pass
