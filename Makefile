@@ -210,7 +210,7 @@ $(ECO_RESULTS_vision_array)/6_final.gds: $(call layout_results,vision_array,$(TO
 	    ECO_ROUTE_DRC=$(CURDIR)/build/vision_array/$(TOP_FOLDER)/reports/asap7/vision_array/base/5_route_drc.rpt,eco)
 	$(call flow_stage,vision_array,ECO finish,eco_finish,do-6_report do-gds,eco)
 
-$(ECO_RESULTS_vision_array)/6_final.def: $(ECO_RESULTS_vision_array)/6_final.gds ;
+$(ECO_RESULTS_vision_array)/6_final.def $(ECO_RESULTS_vision_array)/6_final.v: $(ECO_RESULTS_vision_array)/6_final.gds ;
 
 # The partition routes in its own work folder, and the top in $(TOP_FOLDER)
 # against the routed partition.
@@ -257,6 +257,8 @@ SCAN_NETLIST_pe_cluster = $(call layout_results,pe_cluster)/6_final.v
 SCAN_STITCH_LOG_pe_cluster = $(call layout_logs,pe_cluster)/4_1_cts.log
 SCAN_NETLIST_vision_array = $(call layout_results,vision_array,$(TOP_FOLDER))/6_final.v
 SCAN_STITCH_LOG_vision_array = $(call layout_logs,vision_array,$(TOP_FOLDER))/4_1_cts.log
+# The revision testbench runs on the final top, after its ECO, with the routed partition.
+ID_SOURCES_final = $(SCAN_NETLIST_pe_cluster) $(call final_source,vision_array,$(TOP_FOLDER)).v
 include tools/checks.mk
 
 # Timing, clock, trunk and floorplan checks on the sign-off runs and final layouts
@@ -309,7 +311,7 @@ $(SIGNOFF_OUT)/%/parasitics/TT.spef:
 # Both levels to GDS, their sign-off, the project checks and the hand-off views
 # Each step is a make of its own, so that the two whole runs never overlap and
 # the checks read the files that those runs have just written.
-SIGNOFF_CHECKS = check-scan check-xprop project-checks ir-sensitivity
+SIGNOFF_CHECKS = check-scan check-xprop check-id project-checks ir-sensitivity
 
 signoff:
 	$(MAKE) final-vision_array
@@ -328,7 +330,7 @@ CI_THREADS = NUM_CORES=4 SYNTH_THREADS=4 SIGNOFF_CORES=4
 
 # The steps, each after those it waits for
 CI_STEPS = check-cases place-pe_cluster synth-vision_array views-pe_cluster place-vision_array early-vision_array \
-  bench-vision_array bench-pe_cluster equiv-placed-pe_cluster early-pe_cluster check-floorplan-pe_cluster \
+  bench-vision_array bench-pe_cluster check-id-synth equiv-placed-pe_cluster early-pe_cluster check-floorplan-pe_cluster \
   check-floorplan-vision_array
 
 # Layout lane, the longest chain
@@ -344,8 +346,10 @@ ci-bench-vision_array: ci-check-cases
 CI_THREADS_bench-pe_cluster = SIGNOFF_CORES=3
 ci-bench-pe_cluster: ci-check-cases
 
-# Synthesis of the top, then the partition's checks and both floorplan checks
-ci-equiv-placed-pe_cluster: ci-synth-vision_array ci-place-pe_cluster
+# Synthesis of the top, then the revision testbench on both synthesized
+# levels, the partition's checks and both floorplan checks
+ci-check-id-synth: ci-synth-vision_array ci-place-pe_cluster
+ci-equiv-placed-pe_cluster: ci-check-id-synth
 ci-early-pe_cluster: ci-equiv-placed-pe_cluster
 ci-check-floorplan-pe_cluster: ci-early-pe_cluster
 ci-check-floorplan-vision_array: ci-check-floorplan-pe_cluster ci-place-vision_array
