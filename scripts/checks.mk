@@ -11,9 +11,11 @@ CHECK_LEVELS := $(PARTITION_DESIGN) $(TOP_DESIGN)
 CHECK_CLOCK := clk_core
 ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
 
-.PHONY: project-checks check-flat-timing check-flat-parasitics check-clocks check-trunk check-floorplan-targets CHECKS_ALWAYS ir-sensitivity count-instances
+.PHONY: project-checks check-flat-timing check-flat-parasitics check-clocks check-trunk check-floorplan-targets CHECKS_ALWAYS ir-sensitivity count-instances \
+  check-revision-ties
 
-project-checks: check-flat-timing check-flat-parasitics check-clocks check-trunk check-floorplan-targets count-instances
+project-checks: check-flat-timing check-flat-parasitics check-clocks check-trunk check-floorplan-targets count-instances \
+  check-revision-ties
 
 # Run every check each time
 # The logs do not list the layouts and netlists among their prerequisites,
@@ -125,6 +127,16 @@ $(FLOORPLAN_LOGS): $(CHECKS_DIR)/floorplan/%.log: scripts/check_floorplan_target
 	$(call check_run,$(OPENROAD),scripts/check_floorplan_targets.tcl,floorplan targets of $*)
 
 check-floorplan-targets: $(FLOORPLAN_LOGS)
+
+# Revision tie cells of the top, each with its partner of the other polarity
+# beside it (specification, section Revision register)
+REVISION_TIES_LOG := $(CHECKS_DIR)/revision_ties/$(TOP_DESIGN).log
+
+$(REVISION_TIES_LOG): CHECK_ENVIRONMENT = $(layout_environment) PAIR_DISTANCE_MAX=3 PARTNER_SUFFIX=_flip
+$(REVISION_TIES_LOG): $(CHECKS_DIR)/revision_ties/%.log: scripts/check_revision_ties.tcl CHECKS_ALWAYS
+	$(call check_run,$(OPENROAD),scripts/check_revision_ties.tcl,revision ties of $*)
+
+check-revision-ties: $(REVISION_TIES_LOG)
 
 # Static drop of the top with the FIFO SRAMs at one and a half times their power
 # Sign-off adds the configured macro power to what the SRAM's Liberty gives
