@@ -407,6 +407,12 @@ Reserved bits read 0.
      - 15:0
      - 0
      - count of complete lines, skipped lines included
+   * - 0x0F
+     - ``ID``
+     - RO
+     - 31:16 block code, 15:8 all-layer release, 7:0 metal revision
+     - 0x 5641 1200
+     - revision of the block (specification, section Revision register)
 
 Handshakes
 ----------

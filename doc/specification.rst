@@ -672,6 +672,68 @@ The request crosses to ``clk_core`` as a toggle, the access is made to the
 control and status registers there, and the acknowledge returns as a toggle.
 The registers are listed in the interface description.
 
+Revision register
+-----------------
+
+``ID`` (register 0x0F) tells software which block and which mask set it talks
+to. It is read-only, and a write to it changes no register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Value in release 1.2
+     - Encoding
+   * - 31:16
+     - block code
+     - 0x5641
+     - the letters ``VA`` in ASCII, fixed for this block
+   * - 15:8
+     - all-layer release
+     - 0x12
+     - major number in bits 15:12 and minor number in bits 11:8, so release
+       1.2 is 0x12
+   * - 7:0
+     - metal revision
+     - 0x00
+     - 0 at each all-layer release, one more for each metal-only revision
+       after it
+
+Release 1.2 therefore reads 0x5641_1200.
+
+A metal-only revision changes the metal and via layers and keeps every base
+layer, so bits 15:0 must be set by wiring alone. Each of them is driven by a
+tie cell of its own, ``TIEHIx1_ASAP7_75t_L`` for a 1 and
+``TIELOx1_ASAP7_75t_L`` for a 0, through the module ``revision_tie``. Its
+instance for bit N is ``u_csr.u_revisionN.tie.u_cell`` (for example
+``u_csr.u_revision9.tie.u_cell``), and it drives the net
+``u_csr.revision[N]`` and nothing else. Beside each of them the layout places
+an unused tie cell of the other polarity with an open output, named after it
+with the suffix ``_flip`` (``u_csr.u_revision9.tie.u_cell_flip``). To flip bit
+N, you cut ``u_csr.revision[N]`` from the pin of its tie cell and join it
+to the pin of the ``_flip`` cell. That is a change of M2 and V1 alone,
+because the router reaches the tie pins from M2. Bits 31:16 change only at an
+all-layer release, and synthesis builds them from shared constants.
+
+Synthesis keeps the 16 tie cells and their nets, so that the read logic takes
+each bit from its own cell. The layout marks the tie cells dont_touch before
+the floorplan's tie repair, which would otherwise replace each tie cell by a
+new one under another name, and places the ``_flip`` cells after global
+placement, dont_touch as well, so that no repair or sizing removes or resizes
+them. The cell centres of each pair must lie within 3 um of each other in the
+final layout (``make check-revision-ties``).
+
+A metal revision also sets the new value in ``REVISION`` of ``csr`` and in the
+expected value of the revision testbench, so that the comparisons with the
+RTL still hold. That testbench (``tb/vision_array_id_tb.sv``) resets the
+block, reads ``ID`` and every other listed register through the register port
+and compares them with their reset values, reads 0 at each unlisted number
+one bit away from 0x0F, and reads every register again after writes to
+``ID``. It runs in sign-off's coverage and mutant runs, on the synthesized
+netlists in CI (``make check-id-synth``) and on the final netlist of the top
+with the routed partitions (``make check-id``).
+
 Clocks, resets and modes
 ------------------------
 
