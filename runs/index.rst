@@ -213,6 +213,16 @@ Records of the runs that decided something follow the table.
      - 35 (global route)
      - 0
      - 77.7% with the partitions
+   * - revision-1
+     - ``vision_array``
+     - routed, ECO, with ``ID`` and its tie pairs; sign-off's structure,
+       slack and electrical checks only
+     - +111.4
+     - 0
+     - +2.1 (FF)
+     -
+     - 0 (router)
+     -
 
 The main figures of the last whole sign-off run of each level are kept in
 runs/signoff.csv, which the sign-off command writes.
@@ -235,3 +245,4 @@ Records
    release-1.0
    signoff-7
    release-1.1
+   revision-1
