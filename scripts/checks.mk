@@ -12,10 +12,10 @@ CHECK_CLOCK := clk_core
 ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
 
 .PHONY: project-checks check-flat-timing check-flat-parasitics check-clocks check-trunk check-floorplan-targets check-spares \
-  CHECKS_ALWAYS ir-sensitivity count-instances
+  check-revision-ties CHECKS_ALWAYS ir-sensitivity count-instances
 
 project-checks: check-flat-timing check-flat-parasitics check-clocks check-trunk check-floorplan-targets check-spares \
-  count-instances
+  check-revision-ties count-instances
 
 # Run every check each time
 # The logs do not list the layouts and netlists among their prerequisites,
@@ -141,6 +141,16 @@ $(SPARE_LOGS): $(CHECKS_DIR)/spares/%.log: scripts/check_spares.tcl CHECKS_ALWAY
 	$(call check_run,$(OPENROAD),scripts/check_spares.tcl,spare cells of $*)
 
 check-spares: $(SPARE_LOGS)
+
+# Revision tie cells of the top, each with its partner of the other polarity
+# beside it (specification, section Revision register)
+REVISION_TIES_LOG := $(CHECKS_DIR)/revision_ties/$(TOP_DESIGN).log
+
+$(REVISION_TIES_LOG): CHECK_ENVIRONMENT = $(layout_environment) PAIR_DISTANCE_MAX=3 PARTNER_SUFFIX=_flip
+$(REVISION_TIES_LOG): $(CHECKS_DIR)/revision_ties/%.log: scripts/check_revision_ties.tcl CHECKS_ALWAYS
+	$(call check_run,$(OPENROAD),scripts/check_revision_ties.tcl,revision ties of $*)
+
+check-revision-ties: $(REVISION_TIES_LOG)
 
 # Static drop of the top with the FIFO SRAMs at one and a half times their power
 # Sign-off adds the configured macro power to what the SRAM's Liberty gives
