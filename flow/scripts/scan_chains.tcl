@@ -23,14 +23,10 @@ proc output_net {block inst} {
   return $net
 }
 
-# Free a scan output port from the constant that the netlist gives it
-proc free_output_port {block name} {
-  set bterm [$block findBTerm $name]
-  set net [$bterm getNet]
-  if {$net == "NULL"} {
-    return
-  }
-  $bterm disconnect
+# Remove a net that nothing reads, with the cells that drive it
+# The floorplan gives each port buffer of a constant output its own tie cell,
+# so a tie cell is left driving nothing unless the removal goes on upstream.
+proc remove_unread_net {net} {
   set drivers {}
   set readers [llength [$net getBTerms]]
   foreach iterm [$net getITerms] {
@@ -40,12 +36,33 @@ proc free_output_port {block name} {
       incr readers
     }
   }
-  if {$readers == 0} {
-    foreach driver $drivers {
-      odb::dbInst_destroy $driver
-    }
-    odb::dbNet_destroy $net
+  if {$readers > 0} {
+    return
   }
+  odb::dbNet_destroy $net
+  foreach driver $drivers {
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] != "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+    foreach input [lsort -unique $inputs] {
+      remove_unread_net $input
+    }
+  }
+}
+
+# Free a scan output port from the constant that the netlist gives it
+proc free_output_port {block name} {
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net == "NULL"} {
+    return
+  }
+  $bterm disconnect
+  remove_unread_net $net
 }
 
 # Map each flip-flop to its clock
