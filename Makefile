@@ -79,9 +79,10 @@ $(call layout_results,$(1),$(2))/2_floorplan.odb: build/$(1)/synth/$(1).v $(call
                                                    $(LAYOUT_DEPENDS_$(1)_$(or $(2),flow))
 	$$(call flow_stage,$(1),floorplan,floorplan,do-yosys-canonicalize do-yosys do-1_synth do-floorplan,$(2))
 
-# Global placement, with the scan chains stitched after its first pass
+# Global placement, with the scan chains stitched after its first pass and
+# the spare cells added after its second
 $(call layout_results,$(1),$(2))/3_3_place_gp.odb: $(call layout_results,$(1),$(2))/2_floorplan.odb flow/scripts/scan_stitch.tcl \
-                                                   flow/scripts/scan_chains.tcl
+                                                   flow/scripts/scan_chains.tcl flow/scripts/spare_cells.tcl
 	$$(call flow_stage,$(1),global placement,global_placement,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(2))
 
 $(call layout_logs,$(1),$(2))/3_1_place_gp_skip_io.log: $(call layout_results,$(1),$(2))/3_3_place_gp.odb ;

@@ -1,0 +1,267 @@
+# Spare cell clusters
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set radius $::env(SPARE_RADIUS)
+
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Cover a set of points with disks of the given radius
+# Two covers are drawn and the one with fewer disks is kept. The greedy one
+# centres each disk on the point that reaches most of the points still
+# uncovered. The sweep takes the points along the longer side of their
+# bounding box, and centres a disk for each point still uncovered on the
+# point within its reach that reaches most. The sweep does better on the
+# narrow PE fences, the greedy cover on wide areas.
+proc cover_points {points radius} {
+  set bins {}
+  set index 0
+  foreach point $points {
+    lassign $point x y
+    dict lappend bins [expr {int(floor($x / $radius))}],[expr {int(floor($y / $radius))}] $index
+    incr index
+  }
+  set neighbours {}
+  set counts {}
+  foreach point $points {
+    set near [points_near $bins $points $point $radius]
+    lappend neighbours $near
+    lappend counts [llength $near]
+  }
+
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set position -1
+  set sweep [lmap entry [lsort -real -index 0 [lmap point $points { list [lindex $point $axis] [incr position] }]] {
+    lindex $entry 1
+  }]
+
+  set cover {}
+  foreach anchors [list {} $sweep] {
+    set centers [cover_with $anchors $neighbours $counts]
+    if {[llength $cover] == 0 || [llength $centers] < [llength $cover]} {
+      set cover $centers
+    }
+  }
+  return [lmap index $cover { lindex $points $index }]
+}
+
+# Draw one cover from precomputed neighbour lists
+# Without anchors every point is a candidate centre, which gives the greedy
+# cover.
+proc cover_with {anchors neighbours counts} {
+  set covered [lrepeat [llength $counts] 0]
+  set left [llength $counts]
+  set everyone {}
+  for {set index 0} {$index < $left} {incr index} {
+    lappend everyone $index
+  }
+  set centers {}
+  set next 0
+  while {$left > 0} {
+    if {[llength $anchors] > 0} {
+      set anchor [lindex $anchors $next]
+      incr next
+      if {[lindex $covered $anchor]} {
+        continue
+      }
+      set candidates [lindex $neighbours $anchor]
+    } else {
+      set candidates $everyone
+    }
+    set best -1
+    set best_count -1
+    foreach candidate $candidates {
+      if {[lindex $counts $candidate] > $best_count} {
+        set best $candidate
+        set best_count [lindex $counts $candidate]
+      }
+    }
+    foreach other [lindex $neighbours $best] {
+      if {[lindex $covered $other]} {
+        continue
+      }
+      lset covered $other 1
+      incr left -1
+      foreach candidate [lindex $neighbours $other] {
+        lset counts $candidate [expr {[lindex $counts $candidate] - 1}]
+      }
+    }
+    lappend centers $best
+  }
+  return $centers
+}
+
+# List the points within the radius of one point
+proc points_near {bins points point radius} {
+  lassign $point x y
+  set column [expr {int(floor($x / $radius))}]
+  set row [expr {int(floor($y / $radius))}]
+  set limit [expr {$radius * $radius}]
+  set near {}
+  for {set i -1} {$i <= 1} {incr i} {
+    for {set j -1} {$j <= 1} {incr j} {
+      set key [expr {$column + $i}],[expr {$row + $j}]
+      if {![dict exists $bins $key]} {
+        continue
+      }
+      foreach index [dict get $bins $key] {
+        lassign [lindex $points $index] px py
+        if {($px - $x) * ($px - $x) + ($py - $y) * ($py - $y) <= $limit} {
+          lappend near $index
+        }
+      }
+    }
+  }
+  return $near
+}
+
+# Sort the registers by clock and fence group
+# A register belongs to the first clock of the scan chains that reaches it.
+set register_sets {}
+set seen {}
+foreach {clock first_bit chain_count} $::env(SCAN_CHAINS) {
+  foreach cell [all_registers -clock $clock -cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[[$inst getMaster] isBlock] || [dict exists $seen [$inst getName]]} {
+      continue
+    }
+    dict set seen [$inst getName] 1
+    set group [$inst getGroup]
+    set group_name [expr {$group == "NULL" ? "" : [$group getName]}]
+    dict lappend register_sets [list $clock $group_name] [inst_center $inst]
+  }
+}
+
+# Choose the cells of a cluster
+# The flow sources this hook inside a procedure, so the cluster procedure
+# finds them in the global namespace.
+set ::spare_gates {}
+foreach {kind master_name copies} $::env(SPARE_GATES) {
+  set master [$db findMaster $master_name]
+  if {$master == "NULL"} {
+    utl::error FLW 60 "Spare cell $master_name is not in the libraries."
+  }
+  lappend ::spare_gates $kind $master $copies
+}
+lassign $::env(SPARE_FLOP) flop_name ::spare_flop_copies
+set ::spare_flop_master [$db findMaster $flop_name]
+set ::spare_tie_master [$db findMaster $::env(SPARE_TIE)]
+if {$::spare_flop_master == "NULL" || $::spare_tie_master == "NULL"} {
+  utl::error FLW 61 "Spare cell $flop_name or $::env(SPARE_TIE) is not in the libraries."
+}
+set ::spare_scan_enable [[$block findBTerm $::env(SCAN_ENABLE_PORT)] getNet]
+
+# Set down the cells of one cluster in two rows about its centre
+# Legalization moves them onto the rows, into the fence group when given.
+proc add_cluster {block cluster x y clock_net group} {
+  set dbu [$block getDbUnitsPerMicron]
+  set tie [odb::dbInst_create $block $::spare_tie_master spare_${cluster}_tie_0]
+  set tie_net [odb::dbNet_create $block spare_${cluster}_low]
+  [$tie findITerm L] connect $tie_net
+  set cells [list $tie]
+  set kept [list $tie]
+
+  foreach {kind master copies} $::spare_gates {
+    for {set copy 0} {$copy < $copies} {incr copy} {
+      set inst [odb::dbInst_create $block $master spare_${cluster}_${kind}_$copy]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm connect $tie_net
+        }
+      }
+      lappend cells $inst
+      lappend kept $inst
+    }
+  }
+
+  set flops {}
+  for {set copy 0} {$copy < $::spare_flop_copies} {incr copy} {
+    set inst [odb::dbInst_create $block $::spare_flop_master spare_${cluster}_flop_$copy]
+    [$inst findITerm D] connect $tie_net
+    [$inst findITerm CLK] connect $clock_net
+    [$inst findITerm SE] connect $::spare_scan_enable
+    lappend flops $inst
+  }
+
+  # Put the flip-flops in the lower row and the gates in the upper one
+  set rows [list $flops $cells]
+  foreach row_cells $rows offset {-0.27 0.0} {
+    set width 0.0
+    foreach inst $row_cells {
+      set width [expr {$width + [[$inst getMaster] getWidth] / double($dbu)}]
+    }
+    set left [expr {$x - $width / 2.0}]
+    foreach inst $row_cells {
+      $inst setLocation [expr {round($left * $dbu)}] [expr {round(($y + $offset) * $dbu)}]
+      $inst setPlacementStatus PLACED
+      set left [expr {$left + [[$inst getMaster] getWidth] / double($dbu)}]
+      if {$group != "NULL"} {
+        $group addInst $inst
+      }
+    }
+  }
+  foreach inst $kept {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+  return [expr {[llength $cells] + [llength $flops]}]
+}
+
+# Place clusters over the registers of each clock and fence group
+# Each cluster takes the clock of the registers that it serves, at the clock
+# port, so that the tree takes its flip-flops as sinks. The scan restitch
+# after the tree puts them on that clock's chains. Each fence gets clusters
+# of its own. The fences come first, and registers outside them that a
+# fence's cluster already reaches get no cluster of their own, since the
+# channels between the fences are too narrow for one.
+set before [llength [lmap inst [$block getInsts] { expr {[[$inst getMaster] isCore] ? 1 : [continue]} }]]
+set cluster 0
+set spare_cells 0
+set centers_of {}
+set keys [lsort [dict keys $register_sets]]
+set keys [concat [lsearch -all -inline -not -index 1 -exact $keys {}] [lsearch -all -inline -index 1 -exact $keys {}]]
+foreach key $keys {
+  lassign $key clock group_name
+  set clock_port [$block findBTerm $clock]
+  if {$clock_port == "NULL" || [$clock_port getNet] == "NULL"} {
+    utl::error FLW 62 "Clock $clock has no port net for its spare flip-flops."
+  }
+  set registers [dict get $register_sets $key]
+  set reached [expr {$group_name eq "" && [dict exists $centers_of $clock] ? [dict get $centers_of $clock] : {}}]
+  set open [lmap point $registers {
+    lassign $point x y
+    set near 0
+    foreach center $reached {
+      if {hypot($x - [lindex $center 0], $y - [lindex $center 1]) <= $radius} {
+        set near 1
+        break
+      }
+    }
+    expr {$near ? [continue] : $point}
+  }]
+
+  set group [expr {$group_name eq "" ? "NULL" : [$block findGroup $group_name]}]
+  set centers [expr {[llength $open] > 0 ? [cover_points $open $radius] : {}}]
+  foreach center $centers {
+    lassign $center x y
+    incr spare_cells [add_cluster $block $cluster $x $y [$clock_port getNet] $group]
+    incr cluster
+    dict lappend centers_of $clock $center
+  }
+  puts [format "Spare clusters for %-8s %-6s %3d, over %4d registers, %4d of them open" $clock \
+    [expr {$group_name eq "" ? "-" : $group_name}] [llength $centers] [llength $registers] [llength $open]]
+}
+
+dict for {clock centers} $centers_of {
+  puts "Spare clusters on $clock: [llength $centers]"
+}
+puts [format "Spare cells: %d clusters, %d cells, %.2f%% of %d placed cells" $cluster $spare_cells \
+  [expr {100.0 * $spare_cells / ($before + $spare_cells)}] [expr {$before + $spare_cells}]]
