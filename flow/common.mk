@@ -60,7 +60,7 @@ export SETUP_SLACK_MARGIN = 40
 # within SPARE_RADIUS (um) of the registers that it serves. Their mix and
 # radius are derived in the specification.
 export POST_GLOBAL_PLACE_TCL = $(LAYOUT_SCRIPTS)/spare_cells.tcl
-export SPARE_RADIUS = 11
+export SPARE_RADIUS = 12
 export SPARE_GATES = inv INVx1_ASAP7_75t_L 2 nand2 NAND2x1_ASAP7_75t_L 1 nor2 NOR2x1_ASAP7_75t_L 1 \
   andor AO21x1_ASAP7_75t_L 1 orand OA21x2_ASAP7_75t_L 1 xor2 XOR2x2_ASAP7_75t_L 1 buf BUFx2_ASAP7_75t_L 1
 export SPARE_FLOP = SDFHx1_ASAP7_75t_L 2

@@ -2,7 +2,6 @@
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-set dbu [$block getDbUnitsPerMicron]
 set radius $::env(SPARE_RADIUS)
 
 proc inst_center {inst} {
@@ -12,14 +11,15 @@ proc inst_center {inst} {
     [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
-# Cover a set of points with disks of the given radius
-# Two covers are drawn and the one with fewer disks is kept. The greedy one
-# centres each disk on the point that reaches most of the points still
-# uncovered. The sweep takes the points along the longer side of their
-# bounding box, and centres a disk for each point still uncovered on the
-# point within its reach that reaches most. The sweep does better on the
-# narrow PE fences, the greedy cover on wide areas.
-proc cover_points {points radius} {
+# Cover a set of points with diamonds of the given radius
+# The distance is measured along the rows and columns, as a wire runs. The
+# centres are taken from a grid of the given pitch over the points. Five
+# covers are drawn and the one with fewest centres is kept: the greedy one
+# takes the centre that reaches most of the points still uncovered, and four
+# sweeps take the points from each side in turn, and for each point still
+# uncovered the centre within its reach that reaches most. The sweeps do
+# better on the narrow PE fences, the greedy cover on wide areas.
+proc cover_points {points radius pitch} {
   set bins {}
   set index 0
   foreach point $points {
@@ -27,41 +27,88 @@ proc cover_points {points radius} {
     dict lappend bins [expr {int(floor($x / $radius))}],[expr {int(floor($y / $radius))}] $index
     incr index
   }
-  set neighbours {}
-  set counts {}
-  foreach point $points {
-    set near [points_near $bins $points $point $radius]
-    lappend neighbours $near
-    lappend counts [llength $near]
-  }
-
   set xs [lmap point $points { lindex $point 0 }]
   set ys [lmap point $points { lindex $point 1 }]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-  set position -1
-  set sweep [lmap entry [lsort -real -index 0 [lmap point $points { list [lindex $point $axis] [incr position] }]] {
-    lindex $entry 1
-  }]
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set x1 [tcl::mathfunc::max {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set y1 [tcl::mathfunc::max {*}$ys]
+
+  # List the points that each candidate centre reaches, and the reverse
+  set candidates {}
+  set reached {}
+  set counts {}
+  set reachers [lrepeat [llength $points] {}]
+  for {set x $x0} {$x <= $x1 + $pitch / 2} {set x [expr {$x + $pitch}]} {
+    for {set y $y0} {$y <= $y1 + $pitch / 2} {set y [expr {$y + $pitch}]} {
+      set near [points_near $bins $points [list $x $y] $radius]
+      if {[llength $near] == 0} {
+        continue
+      }
+      set candidate [llength $candidates]
+      lappend candidates [list $x $y]
+      lappend reached $near
+      lappend counts [llength $near]
+      foreach other $near {
+        lset reachers $other end+1 $candidate
+      }
+    }
+  }
+
+  set orders [list {}]
+  foreach axis {0 1} {
+    set position -1
+    set sweep [lmap entry [lsort -real -index 0 [lmap point $points { list [lindex $point $axis] [incr position] }]] {
+      lindex $entry 1
+    }]
+    lappend orders $sweep [lreverse $sweep]
+  }
 
   set cover {}
-  foreach anchors [list {} $sweep] {
-    set centers [cover_with $anchors $neighbours $counts]
+  foreach anchors $orders {
+    set centers [drop_redundant [cover_with $anchors $reached $reachers $counts] $reached [llength $points]]
     if {[llength $cover] == 0 || [llength $centers] < [llength $cover]} {
       set cover $centers
     }
   }
-  return [lmap index $cover { lindex $points $index }]
+  return [lmap index $cover { lindex $candidates $index }]
 }
 
-# Draw one cover from precomputed neighbour lists
-# Without anchors every point is a candidate centre, which gives the greedy
-# cover.
-proc cover_with {anchors neighbours counts} {
-  set covered [lrepeat [llength $counts] 0]
-  set left [llength $counts]
+# Drop each centre whose points the other centres reach too
+proc drop_redundant {centers reached point_count} {
+  set depth [lrepeat $point_count 0]
+  foreach center $centers {
+    foreach point [lindex $reached $center] {
+      lset depth $point [expr {[lindex $depth $point] + 1}]
+    }
+  }
+  set kept {}
+  foreach center $centers {
+    set needed 0
+    foreach point [lindex $reached $center] {
+      if {[lindex $depth $point] == 1} {
+        set needed 1
+        break
+      }
+    }
+    if {$needed} {
+      lappend kept $center
+      continue
+    }
+    foreach point [lindex $reached $center] {
+      lset depth $point [expr {[lindex $depth $point] - 1}]
+    }
+  }
+  return $kept
+}
+
+# Draw one cover from the lists of reach
+# Without anchors every candidate is open, which gives the greedy cover.
+proc cover_with {anchors reached reachers counts} {
+  set covered [lrepeat [llength $reachers] 0]
+  set left [llength $reachers]
   set everyone {}
-  for {set index 0} {$index < $left} {incr index} {
+  for {set index 0} {$index < [llength $counts]} {incr index} {
     lappend everyone $index
   }
   set centers {}
@@ -73,25 +120,25 @@ proc cover_with {anchors neighbours counts} {
       if {[lindex $covered $anchor]} {
         continue
       }
-      set candidates [lindex $neighbours $anchor]
+      set open [lindex $reachers $anchor]
     } else {
-      set candidates $everyone
+      set open $everyone
     }
     set best -1
     set best_count -1
-    foreach candidate $candidates {
+    foreach candidate $open {
       if {[lindex $counts $candidate] > $best_count} {
         set best $candidate
         set best_count [lindex $counts $candidate]
       }
     }
-    foreach other [lindex $neighbours $best] {
+    foreach other [lindex $reached $best] {
       if {[lindex $covered $other]} {
         continue
       }
       lset covered $other 1
       incr left -1
-      foreach candidate [lindex $neighbours $other] {
+      foreach candidate [lindex $reachers $other] {
         lset counts $candidate [expr {[lindex $counts $candidate] - 1}]
       }
     }
@@ -105,7 +152,6 @@ proc points_near {bins points point radius} {
   lassign $point x y
   set column [expr {int(floor($x / $radius))}]
   set row [expr {int(floor($y / $radius))}]
-  set limit [expr {$radius * $radius}]
   set near {}
   for {set i -1} {$i <= 1} {incr i} {
     for {set j -1} {$j <= 1} {incr j} {
@@ -115,7 +161,7 @@ proc points_near {bins points point radius} {
       }
       foreach index [dict get $bins $key] {
         lassign [lindex $points $index] px py
-        if {($px - $x) * ($px - $x) + ($py - $y) * ($py - $y) <= $limit} {
+        if {abs($px - $x) + abs($py - $y) <= $radius} {
           lappend near $index
         }
       }
@@ -240,7 +286,7 @@ foreach key $keys {
     lassign $point x y
     set near 0
     foreach center $reached {
-      if {hypot($x - [lindex $center 0], $y - [lindex $center 1]) <= $radius} {
+      if {abs($x - [lindex $center 0]) + abs($y - [lindex $center 1]) <= $radius} {
         set near 1
         break
       }
@@ -249,7 +295,20 @@ foreach key $keys {
   }]
 
   set group [expr {$group_name eq "" ? "NULL" : [$block findGroup $group_name]}]
-  set centers [expr {[llength $open] > 0 ? [cover_points $open $radius] : {}}]
+
+  # Cover at up to 1 um inside the radius
+  # The heuristic covers are not monotonic in the radius, so the smallest
+  # radius of those that give the fewest clusters is kept.
+  set centers {}
+  foreach shrink {1.0 0.75 0.5 0.25 0.0} {
+    if {[llength $open] == 0} {
+      break
+    }
+    set trial [cover_points $open [expr {$radius - $shrink}] 1.0]
+    if {[llength $centers] == 0 || [llength $trial] < [llength $centers]} {
+      set centers $trial
+    }
+  }
   foreach center $centers {
     lassign $center x y
     incr spare_cells [add_cluster $block $cluster $x $y [$clock_port getNet] $group]
@@ -263,5 +322,5 @@ foreach key $keys {
 dict for {clock centers} $centers_of {
   puts "Spare clusters on $clock: [llength $centers]"
 }
-puts [format "Spare cells: %d clusters, %d cells, %.2f%% of %d placed cells" $cluster $spare_cells \
+puts [format "Spare cells: %d clusters, %d cells, %.2f%% of the %d cells placed so far" $cluster $spare_cells \
   [expr {100.0 * $spare_cells / ($before + $spare_cells)}] [expr {$before + $spare_cells}]]
