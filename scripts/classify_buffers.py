@@ -10,6 +10,9 @@ import sys
 STAGE_PRIORITY = ["other partition or top", "through a clock gate", "other leaf", "same leaf"]
 REPAIR_PREFIXES = {"rebuffer", "load_slew", "max_length", "max_cap", "split", "wire", "fanout"}
 CLOCK_NAME = re.compile(r"^(clkbuf|clock_|cts_)")
+# Spare cells are added after the first global placement, and their buffers
+# and inverters are no repair.
+SPARE_NAME = re.compile(r"^spare_\d+_[a-z0-9]+_\d+$")
 INDEXED_NAME = re.compile(r"^([A-Za-z_]+?)_?(\d+)$")
 MACRO_PIN_KINDS = [
     (re.compile(r"^(r|w)?addr"), "address"),
@@ -527,6 +530,8 @@ def main():
     write(f"== {arguments.level}")
     write(f"placed instances {len(placed)} (without fill and tap {len(placed) - kinds['physical']}), "
           f"of {len(final.masters)} in {final.source}")
+    spares = {name for name in final.masters if SPARE_NAME.match(name)}
+    write(f"spare cells {len(spares)}, counted above and in no buffer class")
 
     clock = clock_cells(final)
     clock |= {name for name in final.masters if final.passes(name) and CLOCK_NAME.match(name)}
@@ -641,7 +646,7 @@ def main():
     synth_names = set(synth.masters)
     repairs = []
     for name in final.masters:
-        if not final.passes(name) or name in synth_names or name in hold_set or name in clock:
+        if not final.passes(name) or name in synth_names or name in hold_set or name in clock or name in spares:
             continue
         repairs.append(name)
     print(f"  {len(repairs)} repair buffers")

@@ -8,8 +8,9 @@
 # to, traced forward through other such cells to a named cell or a port.
 # A cell whose name the synthesized netlist has came from synthesis; any other
 # was added by layout: hold buffers (hold*), clock tree cells (clkbuf*,
-# clock_*) and repair cells (the rest). Fill, decap and tap cells, SRAMs and
-# partitions are not counted, as in the placed instance count.
+# clock_*), spare cells (spare_*, a unit of their own) and repair cells (the
+# rest). Fill, decap and tap cells, SRAMs and partitions are not counted, as
+# in the placed instance count.
 
 import argparse
 import collections
@@ -24,6 +25,7 @@ NETLIST_CELL = re.compile(r"^\s+(\w+_ASAP7_75t_(?:L|R|SL))\s+(\S+)\s*\(")
 PE = re.compile(r"^gen_group\[\d+\]\.gen_pe\[\d+\]\.(u_\w+)[./]")
 UNIT = re.compile(r"^(u_[A-Za-z0-9_]+)(?:[./\[]|$)")
 ANONYMOUS = re.compile(r"^_\d+_(?:_\d+)?$")
+SPARE = re.compile(r"^spare_\d+_[a-z0-9]+_\d+$")
 
 
 def fail(message):
@@ -119,6 +121,8 @@ def read_netlist(path):
 
 
 def named_unit(name, level):
+    if SPARE.match(name):
+        return "spare cells"
     match = PE.match(name)
     if match:
         return "PE (" + match.group(1) + ")"
@@ -133,6 +137,8 @@ def named_unit(name, level):
 
 
 def added_kind(name):
+    if SPARE.match(name):
+        return "spare"
     if name.startswith("hold"):
         return "hold"
     if name.startswith("clkbuf") or name.startswith("clock_"):
@@ -221,23 +227,24 @@ def main():
             fail(f"no synthesized netlist for {name}")
     outputs = read_directions(arguments.lef)
     macros = set(arguments.macros.split())
-    kinds = ["synthesis", "hold", "repair", "clock"]
+    kinds = ["synthesis", "hold", "repair", "clock", "spare"]
+    widths = (16, 7, 8, 7, 7)
     total = 0
     for name, path in levels:
         print(f"reading {path} and {netlists[name]}")
         table, counted, shared, removed = count_level(
             name, path, read_netlist(netlists[name]), outputs, set(names), macros)
         print(f"== {name}: {counted} placed standard cells")
-        print(f"{'unit':<34}{'placed':>8}{'from synthesis':>16}{'hold':>7}{'repair':>8}{'clock':>7}")
+        print(f"{'unit':<34}{'placed':>8}{'from synthesis':>16}{'hold':>7}{'repair':>8}{'clock':>7}{'spare':>7}")
         rows = sorted(table.items(), key=lambda item: (-sum(item[1].values()), item[0]))
         for unit, kinds_of in rows:
             print(f"{unit:<34}{sum(kinds_of.values()):>8}"
-                  + "".join(f"{kinds_of[kind]:>{width}}" for kind, width in zip(kinds, (16, 7, 8, 7))))
+                  + "".join(f"{kinds_of[kind]:>{width}}" for kind, width in zip(kinds, widths)))
         sums = collections.Counter()
         for kinds_of in table.values():
             sums.update(kinds_of)
         print(f"{'all units':<34}{sum(sums.values()):>8}"
-              + "".join(f"{sums[kind]:>{width}}" for kind, width in zip(kinds, (16, 7, 8, 7))))
+              + "".join(f"{sums[kind]:>{width}}" for kind, width in zip(kinds, widths)))
         print(f"{shared} unnamed cells have loads in more than one unit and count for the unit "
               f"with most; layout removed {removed} cells of synthesis")
         if sum(sums.values()) != counted:
