@@ -1046,6 +1046,221 @@ synchronizer. The chains keep the buffers that placement put on the scan
 ports, so that a port's net never carries a flip-flop's output to logic. The
 clock tree log holds the chain lengths that the scan check reads.
 
+The netlist ties each scan output low through a port buffer, and the floorplan
+gives that buffer a tie cell of its own. When the first stitch frees a scan
+output, it removes the buffer and the tie cell behind it, so that no tie cell
+is left driving nothing (8 in each partition and 6 at the top in release 1.1).
+
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells, so that a logic fix after masks
+can be made by a change of the metal and via layers alone. Each cluster holds
+11 cells, all of the LVT flavour that most gates of both netlists use:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Cells in a cluster
+   * - ``inv``
+     - ``INVx1``
+     - 2
+   * - ``nand2``
+     - ``NAND2x1``
+     - 1
+   * - ``nor2``
+     - ``NOR2x1``
+     - 1
+   * - ``andor``
+     - ``AO21x1``
+     - 1
+   * - ``orand``
+     - ``OA21x2``
+     - 1
+   * - ``xor2``
+     - ``XOR2x2``
+     - 1
+   * - ``buf``
+     - ``BUFx2``
+     - 1
+   * - ``flop``
+     - ``SDFHx1``
+     - 2
+   * - ``tie``
+     - ``TIELOx1``
+     - 1
+
+A spare cell is named ``spare_<cluster>_<kind>_<copy>``, with clusters
+numbered from 0 at each level and copies from 0 within a cluster. Every input
+of the spare gates and the D input of each spare flip-flop hang on the net
+``spare_<cluster>_low`` of the cluster's tie cell, and the gate outputs are
+left open. The spare gates and the tie cells are ``dont_touch``, so no repair
+or sizing takes them. The spare flip-flops are left free, because the clock
+trunk, the tree and the scan restitch rewire their pins, and each of them
+stops with ODB-0370 on a ``dont_touch`` instance.
+
+Gate usage
+~~~~~~~~~~
+
+The mix follows the gate usage of the synthesized netlists (the synthesis of
+commit 2a6caec, 25,939 cells in the partition and 24,906 at the top):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gates
+     - ``pe_cluster``
+     - ``vision_array``
+     - Spare
+   * - inverters
+     - 5,811
+     - 7,040
+     - ``INVx1``
+   * - NAND2
+     - 192
+     - 143
+     - ``NAND2x1``
+   * - NOR2
+     - 421
+     - 255
+     - ``NOR2x1``
+   * - AND-OR, of which AO21
+     - 9,062, 1,031
+     - 6,893, 278
+     - ``AO21x1``
+   * - OR-AND, of which OA21
+     - 1,483, 214
+     - 1,902, 157
+     - ``OA21x2``
+   * - AOI and OAI
+     - 259
+     - 137
+     -
+   * - XOR2 and XNOR2
+     - 495
+     - 69
+     - ``XOR2x2``
+   * - buffers
+     - 482
+     - 659
+     - ``BUFx2``
+   * - flip-flops, of which ``DFFHQNx1``
+     - 4,458, 4,298
+     - 6,310, 6,275
+     - ``SDFHx1``
+
+Inverters are the most used gate at both levels, so each cluster has two.
+Most AND-OR and OR-AND gates are the wide forms (AO32, AO331, OA332) from
+which synthesis builds multiplexers. A wide spare serves a smaller function
+only with its unused AND inputs tied high, and the clusters tie every input
+low, so they take AO21 and OA21, the most used forms of three inputs. The
+inverting forms are rare at both levels. An XOR2 with a spare inverter also
+gives XNOR2. The flip-flops are ``SDFHx1``, the scan twin of ``DFFHQNx1``
+that the scan swap gives almost every register of both levels.
+
+Placement
+~~~~~~~~~
+
+Every register must lie within 15 um of a spare flip-flop on its own clock
+and of a spare gate of each kind, measured between cell centres on the
+legalized layout. The distance is taken along x plus y, the way a wire runs,
+so the straight-line distance is within the limit as well.
+
+The clusters are added right after the first global placement (the flow's
+``POST_GLOBAL_PLACE_TCL``, ``flow/scripts/spare_cells.tcl``), when the
+registers have their places and the PE fences still stand. The registers of
+each clock are covered by diamonds of 12 um radius (``SPARE_RADIUS``), which
+leaves 3 um for the spread of a cluster and for legalization, and a cluster
+is placed at each diamond's centre. Its flip-flops stand in one row and its
+gates and tie cell in the row above, both centred on that point. The centres
+come from a 1 um grid over the registers. Of a greedy cover and four sweeps,
+one from each side, drawn at radii from 11 to 12 um in steps of 0.25 um, the
+cover with fewest clusters is kept, and of those the one with the smallest
+radius.
+
+In the partition the registers of each PE are covered first, and its
+clusters join the PE's fence group, so that legalization keeps them among the
+PE's registers. Registers outside the fences that a PE's cluster already
+reaches get no cluster of their own, and the rest get clusters outside the
+fences. At the top the registers of ``clk_core``, ``clk_pix`` and ``clk_reg``
+are covered one clock at a time, so that a cluster near the pixel or
+register-port logic has its flip-flops on that logic's clock.
+
+A spare flip-flop takes its clock from the clock port's net when it is added.
+The partition's trunk, the top's spine and the tree builder then take it as a
+sink of the leaf nearest it, and the scan restitch after the tree puts it on
+the chains of its clock (see Scan chain order). Its scan enable is
+``scan_en``. A spare flip-flop brought into use therefore needs no change of
+clock or chain, and scan tests it.
+
+Counts and distances
+~~~~~~~~~~~~~~~~~~~~
+
+The layout of commit 2a6caec (``make final-vision_array``) gives these counts,
+with placed cells counted without fill and tap cells and with the spares:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Registers
+     - Clusters
+     - Spare cells
+     - Placed cells
+     - Spare share
+   * - ``pe_cluster``
+     - 4,458
+     - 57 (3 in each PE fence, 9 outside)
+     - 627
+     - 30,738
+     - 2.04%
+   * - ``vision_array``, own level
+     - 6,310
+     - 55 (46 on ``clk_core``, 7 on ``clk_pix``, 2 on ``clk_reg``)
+     - 605
+     - 31,218
+     - 1.94%
+   * - block
+     -
+     - 283
+     - 3,113
+     - 154,170
+     - 2.02%
+
+The spares are part of each level's placed cells and of the block's total,
+which stays measured against the requirement's 118,000 cells. ``make
+count-units`` lists them as a unit of their own.
+
+The largest distances from a register to the nearest spare cell, on the
+routed layout of the same commit, along x plus y and in a straight line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and clock
+     - Registers
+     - Flip-flop
+     - Gate, worst kind
+   * - ``pe_cluster``, ``clk_core``
+     - 4,458
+     - 11.4 um, 10.3 um
+     - 13.2 um (``buf``), 11.0 um (``buf``)
+   * - ``vision_array``, ``clk_core``
+     - 5,991
+     - 11.8 um, 11.0 um
+     - 12.9 um (``inv``), 12.2 um (``buf``)
+   * - ``vision_array``, ``clk_pix``
+     - 232
+     - 12.4 um, 10.1 um
+     - 11.5 um (``buf``), 9.5 um (``xor2``)
+   * - ``vision_array``, ``clk_reg``
+     - 87
+     - 10.5 um, 9.7 um
+     - 11.9 um (``nand2``), 10.6 um (``andor``)
+
+
 Power
 -----
 
