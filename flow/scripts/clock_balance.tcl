@@ -53,6 +53,39 @@ proc clock_group_latencies {} {
   return $means
 }
 
+# Tell whether a clock net drives any buffer
+proc drives_buffers {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Raise every clock gate that drives buffers to the second size
+# An ICGx1 on a line store's read gate gave the inputs of its three leaf
+# buffers 121 ps of slew at sign-off, over the 120 ps limit, so such a gate
+# never takes the smallest size.
+proc raise_buffer_gates {} {
+  set raised 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_L"} {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net == "NULL" || ![drives_buffers $net]} {
+      continue
+    }
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
+    $inst setDoNotTouch $kept
+    incr raised
+  }
+  puts "Clock balance: $raised clock gates that drive buffers raised to ICGx2"
+}
+
 # Step the cell that drives a head net one size up or down
 # Leaf buffers and clock gates move along their own ladders of sizes. Leaf
 # buffers stay strong enough to keep the clock slew of a wide leaf.
@@ -70,6 +103,10 @@ proc step_clock_driver {net step} {
     }
     set next [expr {$index + $step}]
     if {$next < 0 || $next >= [llength $ladder]} {
+      return 0
+    }
+
+    if {$next == 0 && [string match ICG* $master] && [drives_buffers $net]} {
       return 0
     }
     set kept [$inst isDoNotTouch]
@@ -91,6 +128,7 @@ proc balance_clock_groups {tolerance rounds {target_proc ""}} {
   set last_step {}
   set best_error 1e30
   set best_sizes {}
+  raise_buffer_gates
   for {set round 0} {$round <= $rounds} {incr round} {
     estimate_parasitics -placement
     set means [clock_group_latencies]
