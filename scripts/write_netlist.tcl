@@ -22,6 +22,21 @@ if {[info exists ::env(NETLIST_REMOVE_PORTS)]} {
   }
 }
 
+# Take off the cells that NETLIST_REMOVE_CELLS names
+# Spare cells have no function until a metal change connects them.
+set cells_removed 0
+if {[info exists ::env(NETLIST_REMOVE_CELLS)]} {
+  foreach inst [$block getInsts] {
+    foreach pattern $::env(NETLIST_REMOVE_CELLS) {
+      if {[string match $pattern [$inst getName]]} {
+        odb::dbInst_destroy $inst
+        incr cells_removed
+        break
+      }
+    }
+  }
+}
+
 # Leave out the cells without logic
 set physical_cells [list $::env(TAP_CELL_NAME)]
 if {[info exists ::env(FILL_CELLS)]} {
@@ -29,4 +44,4 @@ if {[info exists ::env(FILL_CELLS)]} {
 }
 file mkdir [file dirname $netlist]
 write_verilog -remove_cells $physical_cells $netlist
-puts "Wrote $netlist from $stage, $removed ports taken off"
+puts "Wrote $netlist from $stage, $removed ports and $cells_removed cells taken off"
