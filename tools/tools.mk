@@ -59,7 +59,9 @@ build/vision_array/synth/eqcheck.pass: build/vision_array/synth/vision_array.v
 # Placed netlist against the RTL
 # The scan flip-flops take their functional input while scan_en is held at 0.
 # The scan outputs, which the RTL ties low and the chains drive, are taken off
-# both the reference and a copy of the netlist.
+# both the reference and a copy of the netlist. The spare cells are taken off
+# the copy too, because the RTL has none and, with their inputs tied and
+# their outputs open, a spare flip-flop is a register that nothing reads.
 PLACED_LIBERTY = $(foreach threshold,LVT RVT SLVT, \
   $(foreach group,SEQ_$(threshold)_SS_nldm_220123.lib INVBUF_$(threshold)_SS_nldm_220122.lib.gz \
                   SIMPLE_$(threshold)_SS_nldm_211120.lib.gz AO_$(threshold)_SS_nldm_211120.lib.gz \
@@ -104,6 +106,7 @@ build/pe_cluster/place/eqcheck/eqcheck.pass: $(call layout_results,pe_cluster)/3
 	    || { tail -n 5 build/pe_cluster/place/eqcheck/reference.log; exit 1; }
 	@$(call layout_run,pe_cluster) $(call script_run,scripts/write_netlist.tcl) \
 	    NETLIST_FILE=$(CURDIR)/build/pe_cluster/place/eqcheck/pe_cluster.v NETLIST_REMOVE_PORTS='scan_out*' \
+	    NETLIST_REMOVE_CELLS='spare_*' \
 	    > build/pe_cluster/place/eqcheck/netlist.log 2>&1 || { tail -n 5 build/pe_cluster/place/eqcheck/netlist.log; exit 1; }
 	@printf '%s\n' "$$EQUIVALENCE_JOB" > build/pe_cluster/place/eqcheck/eqcheck.yaml
 	@cd $$(realpath build/pe_cluster) && $(EQCHECK) --config place/eqcheck/eqcheck.yaml > place/eqcheck/eqcheck.log 2>&1 \
