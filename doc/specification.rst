@@ -1104,8 +1104,8 @@ stops with ODB-0370 on a ``dont_touch`` instance.
 Gate usage
 ~~~~~~~~~~
 
-The mix follows the gate usage of the synthesized netlists (the synthesis of
-commit 2a6caec, 25,939 cells in the partition and 24,906 at the top):
+The mix follows the gate usage of the synthesized netlists (run spares-1,
+25,939 cells in the partition and 24,906 at the top):
 
 .. list-table::
    :header-rows: 1
@@ -1198,8 +1198,8 @@ clock or chain, and scan tests it.
 Counts and distances
 ~~~~~~~~~~~~~~~~~~~~
 
-The layout of commit 2a6caec (``make final-vision_array``) gives these counts,
-with placed cells counted without fill and tap cells and with the spares:
+The layout of run spares-1 gives these counts, with placed cells counted
+without fill and tap cells and with the spares:
 
 .. list-table::
    :header-rows: 1
@@ -1234,7 +1234,7 @@ which stays measured against the requirement's 118,000 cells. ``make
 count-units`` lists them as a unit of their own.
 
 The largest distances from a register to the nearest spare cell, on the
-routed layout of the same commit, along x plus y and in a straight line:
+routed layout of run spares-1, along x plus y and in a straight line:
 
 .. list-table::
    :header-rows: 1

@@ -213,6 +213,24 @@ Records of the runs that decided something follow the table.
      - 35 (global route)
      - 0
      - 77.7% with the partitions
+   * - spares-1
+     - ``pe_cluster``
+     - routed with 57 spare cell clusters, slack group of sign-off only
+     - +62.9
+     - 0
+     - +9.3 (FF)
+     - not read
+     - not run
+     - 627 spare cells, 2.04% of 30,738
+   * - spares-1
+     - ``vision_array``
+     - routed with 55 spare cell clusters, ECO, slack group of sign-off only
+     - +108.8
+     - 0
+     - +2.6 (FF)
+     - not read
+     - not run
+     - 605 spare cells, 1.94% of 31,218
 
 The main figures of the last whole sign-off run of each level are kept in
 runs/signoff.csv, which the sign-off command writes.
@@ -235,3 +253,4 @@ Records
    release-1.0
    signoff-7
    release-1.1
+   spares-1
