@@ -229,10 +229,13 @@ proc add_cluster {block cluster x y clock_net group} {
     }
   }
 
+  # Tie the scan input low as well until the restitch after the tree puts the
+  # flip-flop on a chain, so that the placed design has no open input.
   set flops {}
   for {set copy 0} {$copy < $::spare_flop_copies} {incr copy} {
     set inst [odb::dbInst_create $block $::spare_flop_master spare_${cluster}_flop_$copy]
     [$inst findITerm D] connect $tie_net
+    [$inst findITerm SI] connect $tie_net
     [$inst findITerm CLK] connect $clock_net
     [$inst findITerm SE] connect $::spare_scan_enable
     lappend flops $inst
@@ -318,6 +321,9 @@ foreach key $keys {
   puts [format "Spare clusters for %-8s %-6s %3d, over %4d registers, %4d of them open" $clock \
     [expr {$group_name eq "" ? "-" : $group_name}] [llength $centers] [llength $registers] [llength $open]]
 }
+
+# Join the supply pins of the new cells
+global_connect
 
 dict for {clock centers} $centers_of {
   puts "Spare clusters on $clock: [llength $centers]"
