@@ -1096,7 +1096,8 @@ A spare cell is named ``spare_<cluster>_<kind>_<copy>``, with clusters
 numbered from 0 at each level and copies from 0 within a cluster. Every input
 of the spare gates and the D input of each spare flip-flop hang on the net
 ``spare_<cluster>_low`` of the cluster's tie cell, and the gate outputs are
-left open. The spare gates and the tie cells are ``dont_touch``, so no repair
+left open. A spare flip-flop's scan input hangs on that net too, until the
+scan restitch after the tree puts the flip-flop on a chain. The spare gates and the tie cells are ``dont_touch``, so no repair
 or sizing takes them. The spare flip-flops are left free, because the clock
 trunk, the tree and the scan restitch rewire their pins, and each of them
 stops with ODB-0370 on a ``dont_touch`` instance.
@@ -1214,20 +1215,20 @@ without fill and tap cells and with the spares:
      - 4,458
      - 57 (3 in each PE fence, 9 outside)
      - 627
-     - 30,738
-     - 2.04%
+     - 30,944
+     - 2.03%
    * - ``vision_array``, own level
      - 6,310
-     - 55 (46 on ``clk_core``, 7 on ``clk_pix``, 2 on ``clk_reg``)
-     - 605
-     - 31,218
-     - 1.94%
+     - 53 (45 on ``clk_core``, 6 on ``clk_pix``, 2 on ``clk_reg``)
+     - 583
+     - 31,248
+     - 1.87%
    * - block
      -
-     - 283
-     - 3,113
-     - 154,170
-     - 2.02%
+     - 281
+     - 3,091
+     - 155,024
+     - 1.99%
 
 The spares are part of each level's placed cells and of the block's total,
 which stays measured against the requirement's 118,000 cells. ``make
@@ -1245,21 +1246,20 @@ routed layout of run spares-1, along x plus y and in a straight line:
      - Gate, worst kind
    * - ``pe_cluster``, ``clk_core``
      - 4,458
-     - 11.4 um, 10.3 um
-     - 13.2 um (``buf``), 11.0 um (``buf``)
+     - 11.6 um, 10.4 um
+     - 13.3 um (``xor2``), 11.5 um (``nand2``)
    * - ``vision_array``, ``clk_core``
      - 5,991
-     - 11.8 um, 11.0 um
-     - 12.9 um (``inv``), 12.2 um (``buf``)
+     - 12.5 um, 10.9 um
+     - 13.9 um (``buf``), 11.9 um (``andor``)
    * - ``vision_array``, ``clk_pix``
      - 232
-     - 12.4 um, 10.1 um
-     - 11.5 um (``buf``), 9.5 um (``xor2``)
+     - 12.2 um, 10.4 um
+     - 12.2 um (``xor2``), 10.6 um (``nand2``)
    * - ``vision_array``, ``clk_reg``
      - 87
-     - 10.5 um, 9.7 um
-     - 11.9 um (``nand2``), 10.6 um (``andor``)
-
+     - 10.2 um, 8.9 um
+     - 12.5 um (``andor``), 10.5 um (``andor``)
 
 Power
 -----
