@@ -223,6 +223,26 @@ Records of the runs that decided something follow the table.
      -
      - 0 (router)
      -
+   * - spares-1
+     - ``pe_cluster``
+     - routed with 57 spare cell clusters; slack group of sign-off on the
+       earlier build of 2a6caec only
+     - +62.9
+     - 0
+     - +9.3 (FF)
+     - not read
+     - not run
+     - 627 spare cells, 2.03% of 30,944
+   * - spares-1
+     - ``vision_array``
+     - routed with 53 spare cell clusters, ECO; slack group of sign-off on
+       the earlier build of 2a6caec (55 clusters) only
+     - +108.8
+     - 0
+     - +2.6 (FF)
+     - not read
+     - not run
+     - 583 spare cells, 1.87% of 31,248
 
 The main figures of the last whole sign-off run of each level are kept in
 runs/signoff.csv, which the sign-off command writes.
@@ -246,3 +266,4 @@ Records
    signoff-7
    release-1.1
    revision-1
+   spares-1
