@@ -15,26 +15,27 @@ SYNTH_SLVT_PERCENT ?= 35
 SYNTH_RTL ?= $(sort $(wildcard rtl/*.v rtl/*.sv))
 SYNTH_INPUTS = tools/synth.tcl $(SYNTH_RTL) constraints/design_rules.sdc
 
-# Synthesize one level into build/LEVEL/synth
+# Synthesize one level into build/LEVEL/synth, or from other sources into $(2)/synth
 define synthesize
-	@echo "synthesis of $(1)"
-	rm -rf build/$(1)/synth
-	mkdir -p build/$(1)/synth
+	@echo "synthesis of $(1)$(if $(2), in $(2))"
+	rm -rf $(or $(2),build/$(1))/synth
+	mkdir -p $(or $(2),build/$(1))/synth
 	ASAP7_PLATFORM=$(ASAP7_PLATFORM) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_SLVT_PERCENT=$(SYNTH_SLVT_PERCENT) \
-	    $(GATESYN) tools/synth.tcl $(1) build/$(1)/synth constraints/$(1)_func.sdc $(SYNTH_RTL) \
-	    > build/$(1)/synth/synth.log 2>&1 || { tail -n 20 build/$(1)/synth/synth.log; exit 1; }
-	@grep -v '^safe|' build/$(1)/synth/synth.log | grep -E 'FLOW-040|^cells'
+	    $(GATESYN) tools/synth.tcl $(1) $(or $(2),build/$(1))/synth constraints/$(1)_func.sdc $(or $(3),$(SYNTH_RTL)) \
+	    > $(or $(2),build/$(1))/synth/synth.log 2>&1 || { tail -n 20 $(or $(2),build/$(1))/synth/synth.log; exit 1; }
+	@grep -v '^safe|' $(or $(2),build/$(1))/synth/synth.log | grep -E 'FLOW-040|^cells'
 endef
 
-# Prove one level's netlist equal to its RTL. eqcheck refuses paths through the build link
-# and inputs in its own folder, so it runs in the real folder above them.
+# Prove one level's netlist equal to its RTL, in build/LEVEL or in $(2). eqcheck refuses
+# paths through the build link and inputs in its own folder, so it runs in the real folder
+# above them.
 define prove
-	@echo "equivalence check of $(1)"
-	rm -f build/$(1)/synth/eqcheck.pass
-	cd $$(realpath build/$(1)) && $(EQCHECK) --config synth/eqcheck.yaml > synth/eqcheck.log 2>&1 \
+	@echo "equivalence check of $(1)$(if $(2), in $(2))"
+	rm -f $(or $(2),build/$(1))/synth/eqcheck.pass
+	cd $$(realpath $(or $(2),build/$(1))) && $(EQCHECK) --config synth/eqcheck.yaml > synth/eqcheck.log 2>&1 \
 	    || { tail -n 5 synth/eqcheck.log; exit 1; }
-	@tail -n 1 build/$(1)/synth/eqcheck.log
-	touch build/$(1)/synth/eqcheck.pass
+	@tail -n 1 $(or $(2),build/$(1))/synth/eqcheck.log
+	touch $(or $(2),build/$(1))/synth/eqcheck.pass
 endef
 
 .PHONY: synth-pe_cluster synth-vision_array equiv-pe_cluster equiv-vision_array
@@ -110,3 +111,12 @@ build/pe_cluster/place/eqcheck/eqcheck.pass: $(call layout_results,pe_cluster)/3
 	    || { tail -n 5 place/eqcheck/eqcheck.log; exit 1; }
 	@tail -n 1 build/pe_cluster/place/eqcheck/eqcheck.log
 	touch $@
+
+# Synthesis of an ECO variant's patched sources, with its proof
+# The ECO stage lists the sources in ECO_SOURCES and gives the variant's folder.
+.PHONY: eco-synthesis
+eco-synthesis:
+	@test -n "$(ECO_LEVEL)" -a -n "$(ECO_FOLDER)" -a -n "$(ECO_SOURCES)" \
+	    || { echo "eco-synthesis needs ECO_LEVEL, ECO_FOLDER and ECO_SOURCES"; exit 1; }
+	$(call synthesize,$(ECO_LEVEL),$(ECO_FOLDER),$(ECO_SOURCES))
+	$(call prove,$(ECO_LEVEL),$(ECO_FOLDER))
