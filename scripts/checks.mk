@@ -130,20 +130,25 @@ check-floorplan-targets: $(FLOORPLAN_LOGS)
 # Sign-off adds the configured macro power to what the SRAM's Liberty gives
 # for the workload, 2.8 mW, so each FIFO SRAM draws 5.8 mW at its 3.0 mW
 # estimate. One and a half times that, 8.7 mW, needs 5.9 mW configured. The
-# run uses a copy of the top's configuration with that figure, and reads the
-# partition's whole sign-off run for its power.
+# run uses copies of the top's configuration and of its shared settings with
+# that figure, and reads the partition's whole sign-off run for its power.
 IR_SCALED_MACRO := fakeregfile_128x64
 IR_SCALED_MW ?= 5.9
 IR_SENSITIVITY_DIR = build/ir_sensitivity
+IR_SHARED = signoff/$(TOP_DESIGN).common.toml
 
 ir-sensitivity:
 	@echo "static drop of $(TOP_DESIGN) with $(IR_SCALED_MW) mW added to each $(IR_SCALED_MACRO)"
 	@mkdir -p $(IR_SENSITIVITY_DIR)
-	@grep -q '^macro_mw\.$(IR_SCALED_MACRO) = ' signoff/$(TOP_DESIGN).toml \
-	    || { echo "FAIL: signoff/$(TOP_DESIGN).toml gives no power for $(IR_SCALED_MACRO)"; exit 1; }
+	@grep -q '^macro_mw\.$(IR_SCALED_MACRO) = ' $(IR_SHARED) \
+	    || { echo "FAIL: $(IR_SHARED) gives no power for $(IR_SCALED_MACRO)"; exit 1; }
+	@grep -q '"$(IR_SHARED)"' signoff/$(TOP_DESIGN).toml \
+	    || { echo "FAIL: signoff/$(TOP_DESIGN).toml does not include $(IR_SHARED)"; exit 1; }
 	@sed 's/^macro_mw\.$(IR_SCALED_MACRO) = .*/macro_mw.$(IR_SCALED_MACRO) = $(IR_SCALED_MW)/' \
+	    $(IR_SHARED) > $(IR_SENSITIVITY_DIR)/$(TOP_DESIGN).common.toml
+	@sed 's|"$(IR_SHARED)"|"$(IR_SENSITIVITY_DIR)/$(TOP_DESIGN).common.toml"|' \
 	    signoff/$(TOP_DESIGN).toml > $(IR_SENSITIVITY_DIR)/$(TOP_DESIGN).toml
-	@grep '^macro_mw\.$(IR_SCALED_MACRO)' $(IR_SENSITIVITY_DIR)/$(TOP_DESIGN).toml
+	@grep '^macro_mw\.$(IR_SCALED_MACRO)' $(IR_SENSITIVITY_DIR)/$(TOP_DESIGN).common.toml
 	$(SIGNOFF) run $(IR_SENSITIVITY_DIR)/$(TOP_DESIGN).toml --only power,ir -j $(SIGNOFF_CORES) \
 	    --out $(SIGNOFF_OUT)/$(TOP_DESIGN).ir_sensitivity
 
