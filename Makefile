@@ -262,6 +262,9 @@ include tools/checks.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 
+# Metal-only ECO variants of the routed levels
+include scripts/eco.mk
+
 # Hold and repair buffers of the layouts by cause
 include scripts/buffers.mk
 
