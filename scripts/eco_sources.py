@@ -72,7 +72,7 @@ def main():
     # List the synthesis sources
     sources = [patched.get(name, name) for name in arguments.sources]
     used.update(name for name in arguments.sources if name in patched)
-    (arguments.folder / "sources.txt").write_text("\n".join(sources) + "\n")
+    (arguments.folder / "sources.txt").write_text(" ".join(sources) + "\n")
     others = sorted(set(patched) - used)
     if others:
         print(f"patched files that neither the design file nor synthesis reads: {' '.join(others)}")
