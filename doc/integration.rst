@@ -646,3 +646,132 @@ sign-off times, on its parasitics and libraries, and ``make handoff`` fails
 where their worst setup or hold slack of a mode and corner differs from
 sign-off's by more than 1 ps. The flat reports have no sign-off run to compare
 with.
+
+Metal-only changes
+------------------
+
+Once a block has gone to masks, a fix is made by a change of its metal and
+via layers alone, with cells that are already placed. From release 1.2 both
+levels carry spare cells for this, and the register ``ID`` (register number
+0x0F) returns the metal revision in its bits 7:0, which starts at 0 with each
+all-layer release and can be changed by metal. A metal-only change is made as an ECO variant of the released
+layout: the released routed database, the committed RTL and the scripts stay
+as they are, so that make still rebuilds the release, and the variant is a
+layout of its own beside it.
+
+To request a change, name the level, the function to change and the test
+that shows it, and the metal revision that the change brings. The block team
+writes the change as a patch under ``eco/LEVEL_NAME/``, builds the variant and
+signs it off with its own configuration ``signoff/LEVEL_NAME.toml``, and you
+receive the variant's GDS, DEF and netlist with the new revision in ``ID``.
+A change that needs a cell that no spare cluster within reach holds, or a
+change of the clock tree or the pins, cannot be made by metal.
+
+Patch
+~~~~~
+
+A patch folder holds one or two files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``patch.txt``
+     - the connection changes, one operation a line
+   * - ``source.patch``
+     - for a change of function only: the change of the RTL and of the test
+       that checks it, as a patch for ``patch -p1`` against the repository
+
+The operations of ``patch.txt`` are applied in their order. Names are those
+of the routed netlist, with or without the DEF's backslashes before brackets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Effect
+   * - ``layers LOW HIGH``
+     - the routing layers of the changed nets, ``M2 M3`` unless given
+   * - ``net NAME``
+     - creates an empty net
+   * - ``disconnect INSTANCE PIN``
+     - takes the pin off its net
+   * - ``connect INSTANCE PIN NET``
+     - puts a free pin on the net
+
+Every net that an operation names or leaves is a changed net, and only the
+changed nets are routed again. A spare gate is brought into use by
+disconnecting its inputs from the tie cell of its cluster and connecting them
+and its output to the nets of the fix. Spare cells are named
+``spare_CLUSTER_KIND_COPY``, with the kinds ``inv``, ``nand2``, ``nor2``,
+``andor``, ``orand``, ``xor2``, ``buf``, ``flop`` and ``tie``. A spare
+flip-flop already takes the clock of the registers around it and sits on their
+scan chain, so it needs neither a clock nor a chain change. A bit of the metal
+revision is flipped by moving its net from its tie cell to the unused tie cell
+of the other polarity placed beside it.
+
+Building a variant
+~~~~~~~~~~~~~~~~~~
+
+You build the variant NAME of a level with::
+
+    make eco-pe_cluster ECO=NAME
+    make eco-vision_array ECO=NAME
+
+The released layout ``build/LEVEL/final/LEVEL.def`` must be there
+(``make final-LEVEL``). The stage works in ``build/LEVEL/eco_NAME`` and ends
+with the variant's ``LEVEL.def``, ``LEVEL.gds`` and ``LEVEL.v`` there:
+
+#. A source patch is applied to copies of the files that it changes, under
+   ``source/``. The level is synthesized again from the patched RTL into
+   ``synth/`` and proved equal to it, and ``design.json`` is the level's design
+   file with the patched copies in place of the committed files.
+#. The router reads the released DEF and applies the operations. It moves the
+   wires of any signal net that it sees, whatever their wire type, so every
+   net that the patch does not change is held as special wiring, an obstacle
+   that it leaves in place. The changed nets lose their wires and are routed
+   on the patch's layers alone. A routing violation on a changed net stops the
+   stage.
+#. The wiring of the changed nets is spliced into a copy of the released DEF,
+   whose other lines stay as they were.
+#. The whole patched layout is checked again with its nets as ordinary nets,
+   against the routing rules and for opens, dead ends and loops, and any fault
+   stops the stage. The netlist is then written.
+#. The GDS is streamed in the variant's own flow folder, where the layout's
+   technology file finds the LEF files, and merged with the cells' GDS as in
+   the release.
+
+Sign-off of a variant
+~~~~~~~~~~~~~~~~~~~~~
+
+A variant's configuration includes the level's locked limits and its shared
+settings (``signoff/LEVEL.common.toml``), names the variant's DEF and GDS, and
+has a ``[frozen]`` table against the released DEF. It keeps ``base_layers``
+(the same cells in the same places), ``pins``, ``pin_order``, ``outline`` and
+``clock_tree``, and the wires of every layer that the patch does not use. With
+the patch on M2 and M3 these are V3 and every layer above it up to ``Pad``, so
+that the clock trunks on M5 to M7 and the power grid cannot move unseen. The
+router reaches pins from M2, so M1, V1 and V2 can take new vias and pin
+shapes. For a change of function, the configuration's ``design`` and
+``files.synth`` name the variant's ``design.json`` and resynthesized
+netlist, and its benches the patched tests, so that ``equiv`` and ``rtl``
+compare the layout with the new RTL.
+
+You run the sign-off groups of a variant, each in a run and a folder of its
+own (``build/signoff/LEVEL_NAME.GROUP``), and the project's trunk-layer, flat
+timing and flat clock checks with the variant in place of the released level,
+with::
+
+    make eco-signoff-vision_array ECO=NAME
+    make eco-checks-vision_array ECO=NAME
+
+The groups are ``frozen``, ``equiv``, ``rtl``, ``routing``, ``lvs``,
+``slack``, ``electrical``, ``bench`` and ``drc``, the DRC last
+(``ECO_SIGNOFF_CHECKS``). The flat checks read the variant's timing run and
+the other level's whole sign-off run under ``build/signoff``, and write their
+logs to ``build/checks/LEVEL_NAME``. The ``[frozen]`` figures
+``cells_added``, ``cells_moved``, ``cells_resized`` and ``nets_rerouted``
+show how far a variant departs from the release. A variant of the partition
+changes the partition's timing but not its abstract, and the top's timing
+views of it are not written by the stage.
