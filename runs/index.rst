@@ -213,6 +213,26 @@ Records of the runs that decided something follow the table.
      - 35 (global route)
      - 0
      - 77.7% with the partitions
+   * - eco-1
+     - ``pe_cluster``
+     - metal-only ECO variant ``rewire`` of release 1.1's layout, its sign-off
+       groups PASS
+     - +66.4
+     - 0
+     - +9.2 (FF)
+     -
+     - 0
+     - cells of release 1.1, 2 nets rerouted
+   * - eco-1
+     - ``vision_array``
+     - metal-only ECO variant ``tie`` of release 1.1's layout, its sign-off
+       groups but the DRC PASS
+     - +115.8
+     - 0
+     - +4.3 (FF)
+     -
+     -
+     - cells of release 1.1, 2 nets rerouted
 
 The main figures of the last whole sign-off run of each level are kept in
 runs/signoff.csv, which the sign-off command writes.
@@ -235,3 +255,4 @@ Records
    release-1.0
    signoff-7
    release-1.1
+   eco-1
