@@ -3,6 +3,7 @@
 set design $::env(CHECK_DESIGN)
 set distance_max $::env(PAIR_DISTANCE_MAX)
 set partner_suffix $::env(PARTNER_SUFFIX)
+set flipped [expr {[info exists ::env(REVISION_FLIPPED)] ? $::env(REVISION_FLIPPED) : {}}]
 set failures 0
 
 proc judge {ok message} {
@@ -46,7 +47,8 @@ proc centre {inst} {
 }
 
 # Check each bit: its tie drives the bit's net alone, and an open tie of the
-# other polarity stands beside it
+# other polarity stands beside it. A bit that a metal-only change has flipped
+# is driven by the partner, and the first tie is the open one.
 set worst 0.0
 for {set bit 0} {$bit < 16} {incr bit} {
   set name u_csr.u_revision$bit.tie.u_cell
@@ -67,11 +69,23 @@ for {set bit 0} {$bit < 16} {incr bit} {
   judge [expr {[string range $tie_master 0 4] ne [string range $partner_master 0 4]}] \
     "bit $bit: $tie_master with $partner_master beside it"
 
+  # Swap the roles of a flipped bit's pair
+  set driver_name $name
+  set open_name $name$partner_suffix
+  set open_output $partner_output
+  if {$bit in $flipped} {
+    set output $partner_output
+    set open_output [tie_output $tie]
+    set driver_name $name$partner_suffix
+    set open_name $name
+    puts "  bit $bit: flipped by metal"
+  }
+
   # The bit's net has the tie as its one driver and at least one reader
   set net [$output getNet]
   set expected "u_csr.revision\[$bit\]"
   if {$net == "NULL"} {
-    judge 0 "bit $bit: $name drives no net"
+    judge 0 "bit $bit: $driver_name drives no net"
   } else {
     set drivers 0
     set readers 0
@@ -84,9 +98,9 @@ for {set bit 0} {$bit < 16} {incr bit} {
     }
     set readers [expr {$readers + [llength [$net getBTerms]]}]
     judge [expr {[string map {\\ {}} [$net getName]] eq $expected && $drivers == 1 && $readers > 0}] \
-      "bit $bit: $name drives [$net getName], with $drivers drivers and $readers readers"
+      "bit $bit: $driver_name drives [$net getName], with $drivers drivers and $readers readers"
   }
-  judge [expr {[$partner_output getNet] == "NULL"}] "bit $bit: the output of $name$partner_suffix is open"
+  judge [expr {[$open_output getNet] == "NULL"}] "bit $bit: the output of $open_name is open"
 
   # The pair stands within the distance
   lassign [centre $tie] x0 y0

@@ -146,7 +146,11 @@ check-spares: $(SPARE_LOGS)
 # beside it (specification, section Revision register)
 REVISION_TIES_LOG := $(CHECKS_DIR)/revision_ties/$(TOP_DESIGN).log
 
-$(REVISION_TIES_LOG): CHECK_ENVIRONMENT = $(layout_environment) PAIR_DISTANCE_MAX=3 PARTNER_SUFFIX=_flip
+# REVISION_FLIPPED lists the bits that a metal-only change has moved to the partner.
+REVISION_FLIPPED ?=
+
+$(REVISION_TIES_LOG): CHECK_ENVIRONMENT = $(layout_environment) PAIR_DISTANCE_MAX=3 PARTNER_SUFFIX=_flip \
+  REVISION_FLIPPED="$(REVISION_FLIPPED)"
 $(REVISION_TIES_LOG): $(CHECKS_DIR)/revision_ties/%.log: scripts/check_revision_ties.tcl CHECKS_ALWAYS
 	$(call check_run,$(OPENROAD),scripts/check_revision_ties.tcl,revision ties of $*)
 

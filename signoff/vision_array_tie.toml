@@ -1,17 +1,0 @@
-include = ["signoff/vision_array.limits.toml", "signoff/vision_array.common.toml"]
-name = "vision_array-tie"
-design = "design.json"
-
-# Trial ECO on release 1.1: the D input of one constant register moved to
-# the tie cell of the next bit
-[files]
-synth = "build/vision_array/synth/vision_array.v"
-def = "build/vision_array/eco_tie/vision_array.def"
-gds = "build/vision_array/eco_tie/vision_array.gds"
-
-# The patch routes on M2 and M3 (eco/vision_array_tie/patch.txt).
-[frozen]
-start = "build/vision_array/final/vision_array.def"
-keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = "a metal-only change routes its nets on M2 and M3 and holds every other wire"
