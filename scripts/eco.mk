@@ -69,12 +69,29 @@ eco-signoff-$(1): $(call eco_folder,$(1))/$(1).def
 	done; \
 	[ -z "$$$$failed" ] || { echo "FAIL sign-off of $(1)_$(ECO):$$$$failed"; exit 1; }
 
-# Trunk layers of the variant, and flat timing and clocks with the variant in place
+# Trunk layers and spare distances of the variant, and flat timing and clocks with the variant in place
 # The flat checks read the variant's timing run and the other level's whole run.
 eco-checks-$(1):
 	$(MAKE) --no-print-directory check-flat-timing check-clocks $(CHECKS_DIR)/$(1)_$(ECO)/trunk/$(1).log \
+	    $(CHECKS_DIR)/$(1)_$(ECO)/spares/$(1).log \
+	    $(if $(filter $(TOP_DESIGN),$(1)),$(CHECKS_DIR)/$(1)_$(ECO)/revision_ties/$(1).log) \
 	    CHECKS_DIR=$(CHECKS_DIR)/$(1)_$(ECO) SIGNOFF_OUT_$(1)=$(SIGNOFF_OUT)/$(1)_$(ECO).slack \
-	    FINAL_DEF_$(1)=$(call eco_folder,$(1))/$(1).def
+	    FINAL_DEF_$(1)=$(call eco_folder,$(1))/$(1).def \
+	    REVISION_FLIPPED="$$(strip $$(file <$(call eco_patch,$(1))/revision_flipped.txt))"
 endef
 
 $(foreach level,$(ECO_LEVELS),$(eval $(call eco_variant,$(level))))
+
+# Revision testbench of a top variant, on its RTL and on its netlist
+# The bench and the RTL are the variant's patched copies where its source
+# patch changes them, so that a patch that moves a revision bit carries the
+# bench's expected value with it.
+eco_design = $(if $(wildcard $(call eco_folder,$(TOP_DESIGN))/design.json),$(call eco_folder,$(TOP_DESIGN))/design.json,design.json)
+eco_id_bench = $(firstword $(wildcard $(call eco_folder,$(TOP_DESIGN))/source/$(ID_BENCH)) $(ID_BENCH))
+
+.PHONY: eco-id-$(TOP_DESIGN)
+eco-id-$(TOP_DESIGN): $(call eco_folder,$(TOP_DESIGN))/$(TOP_DESIGN).def
+	$(MAKE) --no-print-directory check-id-rtl check-id CHECKS_DIR=$(CHECKS_DIR)/$(TOP_DESIGN)_$(ECO) \
+	    ID_BENCH=$(eco_id_bench) \
+	    ID_SOURCES_rtl="$$($(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(eco_design))" \
+	    ID_SOURCES_final="$(SCAN_NETLIST_$(PARTITION_DESIGN)) $(call eco_results,$(TOP_DESIGN))/6_final.v"
