@@ -9,7 +9,7 @@ if {[info commands flow_repair_timing] eq ""} {
 # The hold buffers stay on the don't-use list for every other repair, which
 # would take them for small plain buffers.
 proc repair_timing_helper {args} {
-  flow_repair_timing -setup {*}$args
+  flow_repair_timing -setup {*}[env_var_or_empty SETUP_REPAIR_ARGS] {*}$args
   set hold_cells [get_lib_cells $::env(HOLD_BUFFER_CELLS)]
   unset_dont_use $hold_cells
   flow_repair_timing -hold {*}$args
