@@ -21,3 +21,10 @@ export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/routed_hold.tcl
 # The hook keeps the partition's clock trunk on its layers before the flow's
 # own repair hook (flow/scripts/hold_repair.tcl), which it sources.
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/tools/global_route_start.tcl
+
+# Setup repair options of the router's own
+# Setup repair keeps the synthesized logic cones and mends setup by sizing and
+# buffering, as in release 1.1. With the spare clusters the repair after the
+# tree rebuilt 169 cones of the partition, and their 91 new inverters took its
+# repair buffers over their bar.
+export SETUP_REPAIR_ARGS = -skip_remap
