@@ -256,3 +256,120 @@ from a reset of all domains.
      - minor
      - The trunk rule keeps M3 at its own width; M2 and M4 stay wide.
      - signoff-7 (routing check); release-1.1
+
+ECO readiness
+-------------
+
+Release 1.2 adds spare cells, a revision register that metal can change and
+a metal-only ECO stage (specification, sections Spare cells and Revision
+register; integration notes, section Metal-only changes). The review of that
+change worked through the five failing cases E1 to E5. The rows R28 to R32
+are the other changes that moved the design in release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Spare flip-flops kept from repair by ``dont_touch`` stop the build,
+       because the partition's trunk rule reconnects every ``clk_core`` sink,
+       the scan restitch after the tree rewires every scan input and the
+       top's ECO stage moves clock sinks, and each stops on a ``dont_touch``
+       instance.
+     - serious
+     - Only the spare gates and the tie cells are ``dont_touch``. The spare
+       flip-flops are free, take their clock from the nearest leaf and sit on
+       that clock's scan chains.
+     - spares-1 (both levels to GDS, scan shift check through 8 and 38
+       chains); signoff-8 (scan shift check through every chain)
+   * - E2
+     - The PE fences stay exclusive until before the tree, so legalization
+       pushes spares out of them and the upper PE registers end about 45 um
+       from a spare flip-flop. At the top, spare flip-flops on ``clk_core``
+       alone leave the ``clk_pix`` and ``clk_reg`` logic with none.
+     - serious
+     - Each PE's clusters join its fence group. Top clusters near
+       ``clk_pix`` and ``clk_reg`` logic carry flip-flops on those clocks.
+       The distance is measured after legalization.
+     - ``make check-spares`` (at most 15 um per level and clock, fails on
+       release 1.1's layouts, which have no spares); spares-1; signoff-8
+   * - E3
+     - The placed netlist comparison refuses a spare flip-flop as an unread
+       register, a revision bit flipped by metal with the RTL left alone fails
+       the variant's ``rtl`` and ``equiv`` checks, and the locked testbench
+       never reads register 0x0F.
+     - serious
+     - The project's comparisons leave the spare cells out with a written
+       reason. A functional patch carries its RTL and test change and is
+       compared with the resynthesized RTL. The revision testbench reads
+       ``ID``.
+     - CI (placed comparison with the spares left out, revision testbench on
+       the synthesized netlists); revision-1 (the testbench fails on a wrong
+       value); eco-trial-1.2 (top variant's ``rtl`` and ``equiv``)
+   * - E4
+     - The router moves neighbouring nets and clock trunks, so a ``[frozen]``
+       table with base layers, pins, outline and clock tree alone passes a
+       one-bit change that moved a trunk off its layers.
+     - serious
+     - The changed nets are routed with every other net held. ``[frozen]``
+       also keeps the wires of V3 and every layer above. The trunk-layer,
+       flat timing and flat clock checks run on each variant.
+     - eco-1 (stage on release 1.1's layouts); eco-trial-1.2 (both levels'
+       proving changes, ``[frozen]`` with the layers kept, trunk and flat
+       clock checks)
+   * - E5
+     - Taking the size as built for the bar and showing the spares apart
+       would let a release with about 3,000 spares read on target while 31%
+       above the requirement's 118,000 cells.
+     - serious
+     - 118,000 stays the figure. The spares are counted in the placed total
+       and also shown apart, and the miss stays listed unit by unit.
+     - spares-1 and signoff-8 (``make count-units``, placed count against
+       118,000 with the spares)
+   * - R28
+     - A fix found after masks could not be shown in the block, because it
+       had no revision that metal can change (no metal-programmable
+       revision).
+     - serious
+     - The read-only register ``ID`` at register number 0x0F, with each of
+       bits 15:0 on its own tie cell and a tie of the other polarity beside
+       it.
+     - revision-1; CI (revision testbench); signoff-8 (revision testbench on
+       the final netlist, revision tie check)
+   * - R29
+     - Release 1.1 left 8 tie cells in each partition and 6 at the top that
+       drove nothing, behind the port buffers of freed scan outputs.
+     - minor
+     - The tie cell goes with the port buffer that it fed.
+     - spares-1 (no tie cell drives nothing)
+   * - R30
+     - The top's correlation with sign-off read the hold of the partitions'
+       inputs up to 20.7 ps better than sign-off, because the estimate puts
+       the clock at the partitions' clock pins early.
+     - serious
+     - The partitions' clock pins take 17 ps of hold uncertainty before
+       routing, and the routed hold repair calibrates them as it does each
+       register.
+     - release-1.1 (top correlation); signoff-8 (hold check at FF)
+   * - R31
+     - The clock balance stepped the line store's read gate down to
+       ``ICGx1``, and with spare clusters beside the line store its three
+       leaf buffers, 17 um away, saw 120.6 ps of slew at SS against the
+       120 ps limit.
+     - minor
+     - A clock gate that drives buffers never takes ``ICGx1``.
+     - signoff-8 (electrical check)
+   * - R32
+     - With the spare clusters, setup repair after the tree rebuilt 169 logic
+       cones of the partition with 91 new inverters, and at the top replaced
+       466 buffers by 880 after sizing alone had met its aim. The repair
+       buffers rose 6.5% over release 1.1's at both levels.
+     - minor
+     - Setup repair keeps the synthesized logic cones and the buffers of
+       earlier repairs, as it did in release 1.1.
+     - signoff-8 (buffer classification)

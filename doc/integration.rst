@@ -667,10 +667,69 @@ receive the variant's GDS, DEF and netlist with the new revision in ``ID``.
 A change that needs a cell that no spare cluster within reach holds, or a
 change of the clock tree or the pins, cannot be made by metal.
 
+Spare cells and the revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each level carries clusters of spare cells over its standard-cell area, so
+that every register lies within 15 um of a spare flip-flop on its own clock
+and of a spare gate of each kind (``make check-spares`` reports the
+distances). In the partition, three clusters sit in each PE's fence and nine
+outside the fences. At the top, clusters near the ``clk_pix`` and ``clk_reg``
+logic carry flip-flops on those clocks, and the rest on ``clk_core``. The
+specification derives the mix and the placement (section Spare cells). Each
+cluster holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Copies
+   * - ``inv``
+     - ``INVx1_ASAP7_75t_L``
+     - 2
+   * - ``nand2``
+     - ``NAND2x1_ASAP7_75t_L``
+     - 1
+   * - ``nor2``
+     - ``NOR2x1_ASAP7_75t_L``
+     - 1
+   * - ``andor``
+     - ``AO21x1_ASAP7_75t_L``
+     - 1
+   * - ``orand``
+     - ``OA21x2_ASAP7_75t_L``
+     - 1
+   * - ``xor2``
+     - ``XOR2x2_ASAP7_75t_L``
+     - 1
+   * - ``buf``
+     - ``BUFx2_ASAP7_75t_L``
+     - 1
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_L``, on the clock of the registers around it and on
+       its scan chain
+     - 2
+   * - ``tie``
+     - ``TIELOx1_ASAP7_75t_L``, driving the net ``spare_CLUSTER_low``
+     - 1
+
+The inputs of the spare gates and the data input of each spare flip-flop
+hang on the cluster's tie net, and the gate outputs are open. The spare
+cells' places are in the released DEF.
+
+The register ``ID`` (register number 0x0F) reads ``0x5641_1200`` in release
+1.2: the block code ``0x5641`` in bits 31:16, the all-layer release ``0x12``
+in bits 15:8 and the metal revision ``0x00`` in bits 7:0. Bit N of 15:0 is
+driven by the tie cell ``u_csr.u_revisionN.tie.u_cell``, and the unused tie
+cell of the other polarity, ``u_csr.u_revisionN.tie.u_cell_flip``, stands
+within 3 um of it. Read ``ID`` after reset to tell which metal revision a
+part carries.
+
 Patch
 ~~~~~
 
-A patch folder holds one or two files:
+A patch folder holds up to three files:
 
 .. list-table::
    :header-rows: 1
@@ -682,6 +741,8 @@ A patch folder holds one or two files:
    * - ``source.patch``
      - for a change of function only: the change of the RTL and of the test
        that checks it, as a patch for ``patch -p1`` against the repository
+   * - ``revision_flipped.txt``
+     - the bits of ``ID`` that the patch moves to the partner tie cell
 
 The operations of ``patch.txt`` are applied in their order. Names are those
 of the routed netlist, with or without the DEF's backslashes before brackets.
@@ -765,6 +826,13 @@ with::
 
     make eco-signoff-vision_array ECO=NAME
     make eco-checks-vision_array ECO=NAME
+    make eco-id-vision_array ECO=NAME
+
+The last runs the revision testbench on the variant's RTL and netlist, with
+the bench's patched copy where the source patch changes it. The flat checks
+of a variant also run the spare distance check and, at the top, the revision
+tie check with the bits that ``revision_flipped.txt`` in the patch folder
+names as flipped.
 
 The groups are ``frozen``, ``equiv``, ``rtl``, ``routing``, ``lvs``,
 ``slack``, ``electrical``, ``bench`` and ``drc``, the DRC last

@@ -1086,7 +1086,11 @@ Timing-driven placement weights nets by slack but keeps none of its own
 buffers, because in release 1.0 it buffered every net for slew and timing
 (4,879 buffers in the partition and 5,912 at the top). Repair after placement
 then buffers only for the limits, and setup repair after the clock tree only
-where slack is short of its margin. The layout tool's noise cures are off:
+where slack is short of its margin. Setup repair sizes cells and adds
+buffers, but keeps the synthesized logic cones and the buffers of earlier
+repairs. With the spare clusters, rebuilding cones had added 91 inverters to
+the partition, and at the top, after sizing alone had met the margin, the
+repair replaced 466 buffers by 880 (design review R32). The layout tool's noise cures are off:
 sign-off times without crosstalk and no limit asks for noise margins, and at
 the top they had buffered about 2,900 nets over the partitions.
 
