@@ -49,6 +49,7 @@ report_worst_slack -min -digits 1
 
 # Repair setup and hold against the tree and legalize
 source $::env(LAYOUT_SCRIPTS)/hold_repair.tcl
+set ::setup_repair_stage_args [env_var_or_empty CLOCK_TREE_SETUP_REPAIR_ARGS]
 repair_timing_helper
 detailed_placement
 check_placement -verbose
