@@ -23,9 +23,11 @@ export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/routed_hold.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/tools/global_route_start.tcl
 
 # Setup repair options of the router's own
-# Setup repair keeps the synthesized logic cones and the buffers of earlier
-# repairs, and mends setup by sizing and new buffers, as in release 1.1. With
-# the spare clusters the repair after the tree rebuilt 169 cones of the
-# partition with 91 new inverters, and at the top, after sizing alone had
-# reached its aim, it replaced 466 buffers by 880 buffers and inverters.
-export SETUP_REPAIR_ARGS = -skip_remap -skip_buffer_removal
+# Setup repair keeps the synthesized logic cones, and after the tree also the
+# buffers of earlier repairs. With the spare clusters the repair after the
+# tree rebuilt 169 cones of the partition with 91 new inverters, and at the
+# top, after sizing alone had met its aim, it replaced 466 buffers by 880
+# buffers and inverters. At global route it may take buffers out where a path
+# still misses its aim.
+export SETUP_REPAIR_ARGS = -skip_remap
+export CLOCK_TREE_SETUP_REPAIR_ARGS = -skip_buffer_removal
