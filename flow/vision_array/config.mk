@@ -85,3 +85,9 @@ export PRE_FINAL_REPORT_TCL = $(LAYOUT_SCRIPTS)/vision_array_final_rc.tcl
 # GDS
 # The partitions' own GDS is merged into the top's.
 export ADDITIONAL_GDS = $(PROJECT_DIR)/build/pe_cluster/final/pe_cluster.gds
+
+# Setup margin of the top
+# Setup repair at the top aims at 80 ps. At the partition's 40 ps the top's
+# input paths into the instruction link were left at that aim and sign-off
+# read 95.7 ps, 20 ps under release 1.1's 115.8 ps.
+export SETUP_SLACK_MARGIN = 80
