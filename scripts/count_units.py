@@ -67,6 +67,35 @@ def read_directions(paths):
     return outputs
 
 
+def read_sizes(paths):
+    """Width times height of every macro in the LEF files, in um2"""
+    sizes = {}
+    for path in paths:
+        macro = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                elif words[0] == "SIZE" and macro and len(words) >= 4:
+                    sizes[macro] = float(words[1]) * float(words[3])
+                elif words[0] == "END" and len(words) > 1 and words[1] == macro:
+                    macro = None
+    return sizes
+
+
+def spare_area(path, sizes):
+    """Count and area of the spare cells of a DEF"""
+    components, _ = read_sections(path)
+    spares = {name: master for name, master in components.items() if name.startswith("spare_")}
+    missing = sorted({master for master in spares.values() if master not in sizes})
+    if missing:
+        fail(f"no size in the LEF files for {' '.join(missing)}")
+    return len(spares), sum(sizes[master] for master in spares.values())
+
+
 def read_sections(path):
     """Components and nets of a DEF"""
     components = {}
@@ -241,6 +270,7 @@ def main():
         if name not in netlists:
             fail(f"no synthesized netlist for {name}")
     outputs = read_directions(arguments.lef)
+    sizes = read_sizes(arguments.lef)
     macros = set(arguments.macros.split())
     kinds = ["synthesis", "hold", "repair", "clock", "spare"]
     widths = (16, 7, 8, 7, 7)
@@ -263,6 +293,10 @@ def main():
         print(f"{shared} unnamed cells have loads in more than one unit and count for the unit "
               f"with most; layout removed {removed} cells of synthesis")
         print(f"{sums['spare']} spare cells, counted in the {counted} placed standard cells")
+        spare_count, spare_um2 = spare_area(path, sizes)
+        if spare_count != sums["spare"]:
+            fail(f"{name}: {spare_count} cells named spare_ in the DEF, {sums['spare']} counted as spares")
+        print(f"spare cell area {spare_um2:.1f} um2")
         if sum(sums.values()) != counted:
             fail(f"{name}: the units hold {sum(sums.values())} cells, not {counted}")
         if table.get("(loop)") or table.get("(no load)"):
