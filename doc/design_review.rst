@@ -263,7 +263,7 @@ ECO readiness
 Release 1.2 adds spare cells, a revision register that metal can change and
 a metal-only ECO stage (specification, sections Spare cells and Revision
 register; integration notes, section Metal-only changes). The review of that
-change worked through the five failing cases E1 to E5. The rows R28 to R32
+change worked through the five failing cases E1 to E5. The rows R28 to R33
 are the other changes that moved the design in release 1.2.
 
 .. list-table::
@@ -373,3 +373,14 @@ are the other changes that moved the design in release 1.2.
      - Setup repair keeps the synthesized logic cones and the buffers of
        earlier repairs, as it did in release 1.1.
      - signoff-8 (buffer classification)
+   * - R33
+     - The routed hold repair gave each register's clock pin the whole gap
+       between the layout tool's extraction and the kit's rules at the
+       register's worst input. Most of that gap lay in the clock tree, so
+       scan links between registers on the same leaf failed falsely, and 66
+       of the partition's 109 routed hold buffers went to inputs that met
+       the margin.
+     - minor
+     - The clock tree's cells are first scaled to arrive as on the kit's
+       rules, and only the rest of the gap goes onto the clock pins.
+     - signoff-8 (hold check at FF and the buffer classification)

@@ -1074,11 +1074,18 @@ would pad most registers: at 20 ps before routing the partition took 4,487
 hold buffers, against 1,549 at 12 ps (trial runs, run record *signoff-7*).
 After detailed routing, the flow
 extracts the layout with the kit's rules and the platform's via resistance
-in the open tool, reads each register's worst hold slack there and on the
-layout tool's own extraction, and gives each register's clock pin the
-difference on top of the clock's hold uncertainty. The layout tool then
-repairs hold on its own extraction only where the calibrated reading misses
-the 10 ps margin, and the calibration is taken off again. Hold repair uses the
+in the open tool, and brings the layout tool's own extraction to that
+reading in two steps. First, the delay of each clock tree cell is scaled so
+that the tree arrives at every cell as on the kit's rules, which moves a
+launching and a capturing register on the same leaf alike. Then each
+register's worst hold slack is read on both extractions, and its clock pin
+takes the rest of the difference on top of the clock's hold uncertainty. The
+layout tool repairs hold on its own extraction only where the calibrated
+reading misses the 10 ps margin, and the calibration is taken off again.
+Most of the gap lies in the clock tree (6.6 ps at the line store's clock
+gates on the south feed), and when the clock pins took all of it, 66 of the
+partition's 109 routed hold buffers went to scan inputs that met the margin
+on the kit's rules (design review R33). Hold repair uses the
 kit's hold buffers (``HB1xp67`` to ``HB4xp67``), which stay out of every
 other repair.
 
