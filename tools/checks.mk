@@ -70,7 +70,9 @@ check-scan: $(CHECKS_DIR)/scan/pe_cluster.pass $(CHECKS_DIR)/scan/vision_array.p
 
 # Sources of the reset X check
 XPROP_RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-XPROP_SOURCES = $(XPROP_RTL) $(wildcard rtl/sim/*.v) tb/vision_array_tb.sv tests/xcheck/control_xcheck.sv
+# The kit's cell models serve the revision register's tie cells.
+XPROP_SOURCES = $(CHECKS_DIR)/scan/cells.v $(XPROP_RTL) $(wildcard rtl/sim/*.v) tb/vision_array_tb.sv \
+  tests/xcheck/control_xcheck.sv
 
 # Runs of the testbench's reset test
 # The four-state runs start from unknown and check the control outputs. The
