@@ -23,17 +23,23 @@ if {[info exists ::env(NETLIST_REMOVE_PORTS)]} {
 }
 
 # Take off the cells that NETLIST_REMOVE_CELLS names
-# Spare cells have no function until a metal change connects them.
+# Spare cells have no function until a metal change connects them. Their
+# gates and tie cells are dont_touch, which is cleared first.
 set cells_removed 0
 if {[info exists ::env(NETLIST_REMOVE_CELLS)]} {
+  set doomed {}
   foreach inst [$block getInsts] {
     foreach pattern $::env(NETLIST_REMOVE_CELLS) {
       if {[string match $pattern [$inst getName]]} {
-        odb::dbInst_destroy $inst
-        incr cells_removed
+        lappend doomed $inst
         break
       }
     }
+  }
+  foreach inst $doomed {
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+    incr cells_removed
   }
 }
 
