@@ -359,17 +359,32 @@ proc reach {net} {
 # Count plain and scan flip-flops
 # Flip-flops with an asynchronous reset (the reset synchronizers) have no scan
 # twin and stay plain.
+# Spare flip-flops join the chains only at the restitch after the tree, and
+# until then their scan input hangs on the tie cell of their cluster.
 set plain_flops 0
 set scan_flops 0
+set spare_flops 0
+set spare_flops_tied 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {[regexp {^DFF[HL]QN} $master_name]} {
     incr plain_flops
   }
   if {[string match SDF* $master_name]} {
-    incr scan_flops
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_flops
+      set scan_net [[$inst findITerm SI] getNet]
+      if {$scan_net != "NULL" && [$scan_net getFirstOutput] != "NULL"
+          && [string match TIELO* [[[[$scan_net getFirstOutput] getInst] getMaster] getName]]} {
+        incr spare_flops_tied
+      }
+    } else {
+      incr scan_flops
+    }
   }
 }
+check [expr {$spare_flops_tied == $spare_flops}] \
+  "every spare flip-flop waits for the restitch with its scan input tied low ($spare_flops_tied of $spare_flops)"
 set excluded [expr {[info exists ::env(SCAN_EXCLUDE)] ? [llength $::env(SCAN_EXCLUDE)] : 0}]
 check [expr {$scan_flops > 0 && ($plain_flops == 0 || $excluded > 0)}] \
   "flip-flops are scan flip-flops ($scan_flops scan, $plain_flops plain)"
@@ -409,7 +424,8 @@ foreach {clock first_bit chain_count} $::env(SCAN_CHAINS) {
     incr chains
   }
 }
-check [expr {$on_chains == $scan_flops}] "the $chains chains hold every scan flip-flop ($on_chains of $scan_flops)"
+check [expr {$on_chains == $scan_flops}] \
+  "the $chains chains hold every scan flip-flop but the spares ($on_chains of $scan_flops)"
 
 puts "$checks checks, $failures failed"
 if {$failures > 0} {
