@@ -297,7 +297,9 @@ are the other changes that moved the design in release 1.2.
        ``clk_pix`` and ``clk_reg`` logic carry flip-flops on those clocks.
        The distance is measured after legalization.
      - ``make check-spares`` (at most 15 um per level and clock, fails on
-       release 1.1's layouts, which have no spares); spares-1; signoff-8
+       release 1.1's layouts, which have no spares); spares-1; signoff-8,
+       where the partition passes and the top fails on one cluster that
+       legalization split (open)
    * - E3
      - The placed netlist comparison refuses a spare flip-flop as an unread
        register, a revision bit flipped by metal with the RTL left alone fails
@@ -370,9 +372,11 @@ are the other changes that moved the design in release 1.2.
        466 buffers by 880 after sizing alone had met its aim. The repair
        buffers rose 6.5% over release 1.1's at both levels.
      - minor
-     - Setup repair keeps the synthesized logic cones and the buffers of
-       earlier repairs, as it did in release 1.1.
-     - signoff-8 (buffer classification)
+     - Setup repair keeps the synthesized logic cones, and after the tree
+       also the buffers of earlier repairs. Setup repair at the top aims at
+       80 ps, since with the buffers kept its input paths into the
+       instruction link stayed at the 40 ps aim and sign-off read 95.7 ps.
+     - signoff-8 (buffer classification, slack check at SS)
    * - R33
      - The routed hold repair gave each register's clock pin the whole gap
        between the layout tool's extraction and the kit's rules at the

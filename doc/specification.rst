@@ -1050,6 +1050,11 @@ clock gates.
      - 40 ps
      - release 1.0's partition setup slack at SS of +49.5 ps, less the 10 ps
        that a release may give up
+   * - setup at the top, after the clock tree and the global route
+     - 80 ps
+     - at 40 ps the top's input paths into the instruction link stayed at
+       that aim, and sign-off read 95.7 ps, 20 ps under release 1.1's
+       115.8 ps; at 80 ps it read 109.6 ps (run record *signoff-8*)
    * - hold, after the clock tree and the global route
      - 12 ps
      - the 95th percentile of the hold gap at FF (5.2 ps) plus the 6.5 ps
@@ -1094,10 +1099,11 @@ buffers, because in release 1.0 it buffered every net for slew and timing
 (4,879 buffers in the partition and 5,912 at the top). Repair after placement
 then buffers only for the limits, and setup repair after the clock tree only
 where slack is short of its margin. Setup repair sizes cells and adds
-buffers, but keeps the synthesized logic cones and the buffers of earlier
-repairs. With the spare clusters, rebuilding cones had added 91 inverters to
-the partition, and at the top, after sizing alone had met the margin, the
-repair replaced 466 buffers by 880 (design review R32). The layout tool's noise cures are off:
+buffers, but keeps the synthesized logic cones, and after the tree also the
+buffers of earlier repairs. With the spare clusters, rebuilding cones had
+added 91 inverters to the partition, and at the top, after sizing alone had
+met the margin, the repair after the tree replaced 466 buffers by 880
+(design review R32). The layout tool's noise cures are off:
 sign-off times without crosstalk and no limit asks for noise margins, and at
 the top they had buffered about 2,900 nets over the partitions.
 
@@ -1348,8 +1354,8 @@ clock or chain, and scan tests it.
 Counts and distances
 ~~~~~~~~~~~~~~~~~~~~
 
-The layout of run spares-1 gives these counts, with placed cells counted
-without fill and tap cells and with the spares:
+The layout of run signoff-8 gives these counts, with placed cells counted
+without fill and tap cells and with the spares (``make count-units``):
 
 .. list-table::
    :header-rows: 1
@@ -1360,24 +1366,28 @@ without fill and tap cells and with the spares:
      - Spare cells
      - Placed cells
      - Spare share
+     - Spare cell area
    * - ``pe_cluster``
      - 4,458
      - 57 (3 in each PE fence, 9 outside)
      - 627
-     - 30,944
-     - 2.03%
+     - 31,081
+     - 2.02%
+     - 83.1 um2, 1.9% of 4,435 um2
    * - ``vision_array``, own level
      - 6,310
-     - 53 (45 on ``clk_core``, 6 on ``clk_pix``, 2 on ``clk_reg``)
+     - 53 (43 on ``clk_core``, 7 on ``clk_pix``, 3 on ``clk_reg``)
      - 583
-     - 31,248
-     - 1.87%
+     - 31,299
+     - 1.86%
+     - 77.3 um2, 1.6% of 4,724 um2
    * - block
      -
      - 281
      - 3,091
-     - 155,024
+     - 155,623
      - 1.99%
+     -
 
 The spares are part of each level's placed cells and of the block's total,
 which stays measured against the requirement's 118,000 cells. ``make

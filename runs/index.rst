@@ -263,6 +263,44 @@ Records of the runs that decided something follow the table.
      -
      -
      - cells of release 1.1, 2 nets rerouted
+   * - signoff-8
+     - ``pe_cluster``
+     - sign-off, SIGNOFF PASS, recorded
+     - +68.1
+     - 0
+     - +8.3 (FF)
+     -
+     - 0
+     - 4,435 um2 cells, 627 spare cells of 31,081
+   * - signoff-8
+     - ``vision_array``
+     - sign-off, SIGNOFF PASS, recorded
+     - +109.6
+     - 0
+     - +1.0 (FF)
+     -
+     - 0
+     - 4,724 um2 cells, 583 spare cells of 31,299
+   * - eco-trial-1.2
+     - ``pe_cluster``
+     - metal-only ECO variant ``spare`` of signoff-8's layout, its sign-off
+       groups PASS
+     - +67.9
+     - 0
+     - +8.3 (FF)
+     -
+     - 0
+     - cells of signoff-8, 3 nets rerouted
+   * - eco-trial-1.2
+     - ``vision_array``
+     - metal-only ECO variant ``revision`` of signoff-8's layout, its
+       sign-off groups PASS
+     - +109.6
+     - 0
+     - +1.0 (FF)
+     -
+     - 0
+     - cells of signoff-8, 1 net rerouted
 
 The main figures of the last whole sign-off run of each level are kept in
 runs/signoff.csv, which the sign-off command writes.
@@ -288,3 +326,5 @@ Records
    revision-1
    spares-1
    eco-1
+   signoff-8
+   eco-trial-1.2
