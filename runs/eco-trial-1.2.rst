@@ -195,7 +195,10 @@ distance and, at the top, revision tie checks on the variant's DEF:
      -
      - PASS: ``u_cell_flip`` drives ``u_csr.revision[0]``, ``u_cell``'s
        output is open, the pair 0.556 um apart
-   * - flat clock check, spare distance check
+   * - flat clock check at SS
+     - PASS, insertion 345.5 ps, skew 57.7 ps
+     - PASS, insertion 345.5 ps, skew 57.7 ps
+   * - flat clock check at FF and TT, spare distance check
      - not finished when this record was written
      - not finished when this record was written
 

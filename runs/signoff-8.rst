@@ -242,8 +242,12 @@ shift check passed through every chain, with the spare flip-flops on them:
      - **FAIL** on ``clk_pix``: ``u_ingress_fifo.u_write.beat_data[1]`` lies
        24.7 to 24.8 um from the nearest spare ``inv``, ``nand2``, ``nor2``,
        ``andor`` and ``orand``
-   * - flat clock check, placed count, drop with the FIFO SRAMs at 1.5 times
-       their power, ``make handoff``
+   * - flat core clock insertion and skew
+     - PASS at SS, 345.5 ps and 57.7 ps, and at FF, 226.3 ps and 57.8 ps
+       (limits 595 ps and 100 ps; release 1.1: 326.0 ps at SS, 42.0 ps of
+       skew at FF); TT not finished
+   * - placed count check, drop with the FIFO SRAMs at 1.5 times their
+       power, ``make handoff``
      - not finished when this record was written
 
 The spare distance, trunk, floorplan target and revision tie figures come
@@ -270,9 +274,9 @@ Not run or not checked
   followed by ``make handoff``.
 * The spare distance check fails at the top (above), so not every project
   check passes in this run.
-* The flat clock check, the placed count check, the drop run with the FIFO
-  SRAMs at 1.5 times their power and ``make handoff`` had not finished when
-  this record was written. The placed count comes from ``make count-units``
+* The flat clock check at TT, the placed count check, the drop run with the
+  FIFO SRAMs at 1.5 times their power and ``make handoff`` had not finished
+  when this record was written. The placed count comes from ``make count-units``
   on the same build (``runs/signoff-8/units.txt``), and the buffer classes
   from ``make classify-buffers`` (``runs/signoff-8/buffer_classes.txt``).
 * The DRC deck ran on its draw of windows.
