@@ -263,7 +263,7 @@ ECO readiness
 Release 1.2 adds spare cells, a revision register that metal can change and
 a metal-only ECO stage (specification, sections Spare cells and Revision
 register; integration notes, section Metal-only changes). The review of that
-change worked through the five failing cases E1 to E5. The rows R28 to R33
+change worked through the five failing cases E1 to E5. The rows R28 to R34
 are the other changes that moved the design in release 1.2.
 
 .. list-table::
@@ -388,3 +388,15 @@ are the other changes that moved the design in release 1.2.
      - The clock tree's cells are first scaled to arrive as on the kit's
        rules, and only the rest of the gap goes onto the clock pins.
      - signoff-8 (hold check at FF and the buffer classification)
+   * - R34
+     - A spare cluster centred over the ingress FIFO's two SRAMs was split
+       by legalization to both sides of them, 24 um apart, and a ``clk_pix``
+       register beside the right edge lay 24.8 um from five kinds of spare
+       gate (signoff-8, spare distance check at the top).
+     - serious
+     - A cluster's centre keeps its footprint 1 um clear of every macro,
+       partition and placement blockage, and a register that no open centre
+       on the grid over the registers reaches gets the grid's points beyond
+       it within its reach.
+     - ``make check-spares`` on the working build of the change (top at
+       most 12.43 um, partition unchanged at 11.48 um); release-1.2

@@ -1336,6 +1336,18 @@ one from each side, drawn at radii from 11 to 12 um in steps of 0.25 um, the
 cover with fewest clusters is kept, and of those the one with the smallest
 radius.
 
+A centre is open only where the cluster's footprint, its wider row by two
+rows (2.70 by 0.54 um), stands at least 1 um (``SPARE_CLEARANCE``) from every
+macro, partition and placement blockage. Legalization would otherwise split
+the cluster to both sides of the obstacle: in run signoff-8 one top cluster
+was centred over the ingress FIFO's two SRAMs, its gates ended at the left
+edge and its flip-flop, buffer and XOR2 at the right, and a ``clk_pix``
+register beside the right edge lay 24.8 um from five kinds of spare gate.
+The grid spans the registers; a register that no open centre on it reaches,
+as one that global placement left over a macro, also gets the grid's points
+outside that span within its reach. The flow warns of a register that no
+open centre reaches even so; neither level has one.
+
 In the partition the registers of each PE are covered first, and its
 clusters join the PE's fence group, so that legalization keeps them among the
 PE's registers. Registers outside the fences that a PE's cluster already

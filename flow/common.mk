@@ -8,7 +8,9 @@ include $(PROJECT_DIR)/tools/layout.mk
 
 export PLATFORM = asap7
 export WORK_HOME ?= $(PROJECT_DIR)/build/pnr/$(DESIGN_NAME)
-export NUM_CORES ?= 4
+# The layout tools' results depend on their thread count, so it is pinned:
+# release 1.2 was laid out at 8 threads (CI places at 4).
+export NUM_CORES ?= 8
 
 # Libraries
 # Flip-flops and clock buffers come from the first threshold voltage named.
@@ -65,6 +67,7 @@ export SPARE_GATES = inv INVx1_ASAP7_75t_L 2 nand2 NAND2x1_ASAP7_75t_L 1 nor2 NO
   andor AO21x1_ASAP7_75t_L 1 orand OA21x2_ASAP7_75t_L 1 xor2 XOR2x2_ASAP7_75t_L 1 buf BUFx2_ASAP7_75t_L 1
 export SPARE_FLOP = SDFHx1_ASAP7_75t_L 2
 export SPARE_TIE = TIELOx1_ASAP7_75t_L
+export SPARE_CLEARANCE = 1.0
 
 # Clock tree
 # Timing is repaired after the tree in POST_CTS_TCL, once the constraints have

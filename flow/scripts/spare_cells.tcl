@@ -35,24 +35,56 @@ proc cover_points {points radius pitch} {
   set y1 [tcl::mathfunc::max {*}$ys]
 
   # List the points that each candidate centre reaches, and the reverse
+  # The grid spans the registers. A register that no open centre on it
+  # reaches, as one over a macro before legalization, gets the grid's points
+  # outside that span within its reach as well.
   set candidates {}
   set reached {}
   set counts {}
   set reachers [lrepeat [llength $points] {}]
+  set grid {}
+  set i 0
   for {set x $x0} {$x <= $x1 + $pitch / 2} {set x [expr {$x + $pitch}]} {
+    set j 0
     for {set y $y0} {$y <= $y1 + $pitch / 2} {set y [expr {$y + $pitch}]} {
-      set near [points_near $bins $points [list $x $y] $radius]
-      if {[llength $near] == 0} {
-        continue
-      }
-      set candidate [llength $candidates]
-      lappend candidates [list $x $y]
-      lappend reached $near
-      lappend counts [llength $near]
-      foreach other $near {
-        lset reachers $other end+1 $candidate
+      dict set grid $i,$j 1
+      add_candidate $x $y
+      incr j
+    }
+    incr i
+  }
+  foreach point_reachers $reachers point $points {
+    if {[llength $point_reachers] > 0} {
+      continue
+    }
+    lassign $point px py
+    set steps [expr {int(ceil($radius / $pitch))}]
+    set pi [expr {int(round(($px - $x0) / $pitch))}]
+    set pj [expr {int(round(($py - $y0) / $pitch))}]
+    for {set i [expr {$pi - $steps}]} {$i <= $pi + $steps} {incr i} {
+      for {set j [expr {$pj - $steps}]} {$j <= $pj + $steps} {incr j} {
+        set x [expr {$x0 + $i * $pitch}]
+        set y [expr {$y0 + $j * $pitch}]
+        if {[dict exists $grid $i,$j] || abs($x - $px) + abs($y - $py) > $radius} {
+          continue
+        }
+        dict set grid $i,$j 1
+        add_candidate $x $y
       }
     }
+  }
+
+  # A point that no open centre reaches even so is left to its neighbours'
+  # clusters and reported. The distance check after routing judges it.
+  set unreached {}
+  foreach point_reachers $reachers point $points {
+    if {[llength $point_reachers] == 0} {
+      lappend unreached [format "(%.2f, %.2f)" {*}$point]
+    }
+  }
+  if {[llength $unreached] > 0} {
+    utl::warn FLW 63 "[llength $unreached] registers have no open place for a spare cluster within\
+      [format %.2f $radius] um, at [join [lrange $unreached 0 4] {, }]."
   }
 
   set orders [list {}]
@@ -72,6 +104,27 @@ proc cover_points {points radius pitch} {
     }
   }
   return [lmap index $cover { lindex $candidates $index }]
+}
+
+# Take a grid point as a candidate centre if a cluster may stand there and
+# it reaches a point
+# It adds to the lists of the calling cover_points.
+proc add_candidate {x y} {
+  upvar candidates candidates reached reached counts counts reachers reachers bins bins points points radius radius
+  if {[cluster_blocked $x $y]} {
+    return
+  }
+  set near [points_near $bins $points [list $x $y] $radius]
+  if {[llength $near] == 0} {
+    return
+  }
+  set candidate [llength $candidates]
+  lappend candidates [list $x $y]
+  lappend reached $near
+  lappend counts [llength $near]
+  foreach other $near {
+    lset reachers $other end+1 $candidate
+  }
 }
 
 # Drop each centre whose points the other centres reach too
@@ -105,8 +158,8 @@ proc drop_redundant {centers reached point_count} {
 # Draw one cover from the lists of reach
 # Without anchors every candidate is open, which gives the greedy cover.
 proc cover_with {anchors reached reachers counts} {
-  set covered [lrepeat [llength $reachers] 0]
-  set left [llength $reachers]
+  set covered [lmap point_reachers $reachers { expr {[llength $point_reachers] == 0} }]
+  set left [llength [lsearch -all -exact $covered 0]]
   set everyone {}
   for {set index 0} {$index < [llength $counts]} {incr index} {
     lappend everyone $index
@@ -170,6 +223,25 @@ proc points_near {bins points point radius} {
   return $near
 }
 
+# Say whether a cluster centred on a point would stand on a macro, a
+# partition or a placement blockage, or within SPARE_CLEARANCE (um) of one
+# The legalizer would otherwise split the cluster to both sides of the
+# obstacle, and its halves would lie farther from the registers than the
+# cover assumed.
+proc cluster_blocked {x y} {
+  set x0 [expr {$x - $::spare_half_width - $::spare_clearance}]
+  set x1 [expr {$x + $::spare_half_width + $::spare_clearance}]
+  set y0 [expr {$y - $::spare_row_height - $::spare_clearance}]
+  set y1 [expr {$y + $::spare_row_height + $::spare_clearance}]
+  foreach box $::spare_blocked {
+    lassign $box bx0 by0 bx1 by1
+    if {$x0 < $bx1 && $bx0 < $x1 && $y0 < $by1 && $by0 < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Sort the registers by clock and fence group
 # A register belongs to the first clock of the scan chains that reaches it.
 set register_sets {}
@@ -205,6 +277,40 @@ if {$::spare_flop_master == "NULL" || $::spare_tie_master == "NULL"} {
   utl::error FLW 61 "Spare cell $flop_name or $::env(SPARE_TIE) is not in the libraries."
 }
 set ::spare_scan_enable [[$block findBTerm $::env(SCAN_ENABLE_PORT)] getNet]
+
+# Footprint of a cluster: its wider row, half each side of the centre, and a
+# row above and below it
+set dbu [$block getDbUnitsPerMicron]
+set gate_width [expr {[$::spare_tie_master getWidth] / double($dbu)}]
+foreach {kind master copies} $::spare_gates {
+  set gate_width [expr {$gate_width + $copies * [$master getWidth] / double($dbu)}]
+}
+set flop_width [expr {$::spare_flop_copies * [$::spare_flop_master getWidth] / double($dbu)}]
+set ::spare_half_width [expr {max($gate_width, $flop_width) / 2.0}]
+set ::spare_row_height [expr {[$::spare_flop_master getHeight] / double($dbu)}]
+set ::spare_clearance $::env(SPARE_CLEARANCE)
+
+# Boxes where no cluster may stand: macros and partitions with their halos,
+# and placement blockages
+set ::spare_blocked {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set halo [$inst getHalo]
+  set margins [expr {$halo == "NULL" ? {0 0 0 0} : [list [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]]}]
+  lassign $margins left bottom right top
+  lappend ::spare_blocked [list [expr {([$box xMin] - $left) / double($dbu)}] [expr {([$box yMin] - $bottom) / double($dbu)}] \
+    [expr {([$box xMax] + $right) / double($dbu)}] [expr {([$box yMax] + $top) / double($dbu)}]]
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend ::spare_blocked [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+puts [format "Spare cluster footprint %.2f x %.2f um, kept %.2f um clear of %d macros, partitions and blockages" \
+  [expr {2 * $::spare_half_width}] [expr {2 * $::spare_row_height}] $::spare_clearance [llength $::spare_blocked]]
 
 # Set down the cells of one cluster in two rows about its centre
 # Legalization moves them onto the rows, into the fence group when given.
