@@ -44,6 +44,7 @@ export MACRO_ROWS_HALO_Y = 1.08
 export POST_FLOORPLAN_TCL = $(LAYOUT_SCRIPTS)/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LAYOUT_SCRIPTS)/scan_stitch.tcl
 export SCAN_ENABLE_PORT = scan_en
+export TEST_MODE_PORT = test_mode
 export SCAN_IN_PORT = scan_in
 export SCAN_OUT_PORT = scan_out
 
