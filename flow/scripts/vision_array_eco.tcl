@@ -114,11 +114,94 @@ foreach net $violating {
   puts "Route again: [$net getName]"
 }
 
+# Connections of every signal net, and the master and place of every instance
+proc net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] { pin_name $iterm }]]
+    }
+  }
+  return $pins
+}
+
+proc inst_places {block} {
+  set places {}
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+
+# Repair slew and capacitance on the routed extraction
+# The repair after global routing judges the global routes, and detailed
+# routing can take a longer way round: the top's test mode net to
+# u_cluster3 read 139 ps of slew at sign-off against 120 ps, where its
+# global route met the limit. The test inputs' case analysis is lifted, as
+# for that repair, since the timer gives a constant net no slew. New and
+# resized cells are legalized with every other cell locked, and their nets
+# are routed again below.
+set test_ports [get_ports [list $::env(SCAN_ENABLE_PORT) $::env(TEST_MODE_PORT)]]
+unset_case_analysis $test_ports
+set pins_before [net_pins $block]
+set places_before [inst_places $block]
+global_route -start_incremental
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+set repaired {}
+set new_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $places_before $name]} {
+    lappend new_cells $inst
+  } elseif {[lindex [dict get $places_before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend new_cells $inst
+  }
+}
+if {[llength $new_cells] > 0} {
+  remove_fillers
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $new_cells $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+}
+set pins_after [net_pins $block]
+set places_after [inst_places $block]
+dict for {name pins} $pins_after {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    lappend repaired [$block findNet $name]
+  }
+}
+dict for {name place} $places_after {
+  if {[dict exists $places_before $name] && [dict get $places_before $name] ne $place} {
+    foreach iterm [[$block findInst $name] getITerms] {
+      if {[$iterm getNet] != "NULL" && ![[$iterm getNet] isSpecial]} {
+        lappend repaired [$iterm getNet]
+      }
+    }
+  }
+}
+set repaired [lsort -unique $repaired]
+set_case_analysis 0 $test_ports
+puts [format "Routed repair: %d cells added or resized, %d nets to route again" [llength $new_cells] [llength $repaired]]
+foreach net $repaired {
+  puts "Route again: [$net getName]"
+}
+
 # A layout with nothing to mend passes through as it is
 set moves {}
 set watched {}
-if {[llength $overloaded] == 0 && [llength $violating] == 0} {
-  puts "No clock net drives more than $max_fanout sinks and routing left no violation: the ECO changes nothing."
+if {[llength $overloaded] == 0 && [llength $violating] == 0 && [llength $repaired] == 0} {
+  global_route -end_incremental
+  puts "No clock net drives more than $max_fanout sinks, routing left no violation and no net is over its limits: the ECO changes nothing."
 } else {
 
   # Choose a sink and a neighbouring leaf for each overloaded net
@@ -183,8 +266,7 @@ if {[llength $overloaded] == 0 && [llength $violating] == 0} {
   # The placement stays as it is, so the fillers stay too. The touched nets
   # and those with violations lose their wires and are routed again from the
   # global routes.
-  global_route -start_incremental
-  set touched $violating
+  set touched [concat $violating $repaired]
   foreach move $moves {
     lassign $move sink from to
     $sink disconnect
