@@ -1,8 +1,9 @@
 # Metal-only ECO variants of the routed levels
 
 # A variant LEVEL_NAME takes its patch from eco/LEVEL_NAME and is built in
-# build/LEVEL/eco_NAME from a copy of the released routed layout, which make
-# does not rebuild here: build it with make final-LEVEL first.
+# build/LEVEL/eco_NAME from a copy of the released routed layout. The
+# variant is built again whenever that layout is, since a patch names its
+# nets and cells.
 ECO ?=
 ECO_LEVELS := pe_cluster vision_array
 ECO_SOURCE_pe_cluster ?= build/pe_cluster/final/pe_cluster.def
@@ -36,7 +37,7 @@ define eco_variant
 eco-$(1): $(if $(ECO),$(call eco_folder,$(1))/$(1).def,eco-name-missing)
 
 $(call eco_folder,$(1))/$(1).def: $(call eco_patch,$(1))/patch.txt $(wildcard $(call eco_patch,$(1))/source.patch) \
-                                  $(ECO_SCRIPTS)
+                                  $(ECO_SCRIPTS) $(ECO_SOURCE_$(1))
 	@test -f $(ECO_SOURCE_$(1)) || { echo "$(ECO_SOURCE_$(1)) is missing: run make final-$(1)"; exit 1; }
 	@echo "ECO $(ECO) of $(1) from $(ECO_SOURCE_$(1))"
 	rm -rf $(call eco_folder,$(1))
