@@ -263,7 +263,7 @@ ECO readiness
 Release 1.2 adds spare cells, a revision register that metal can change and
 a metal-only ECO stage (specification, sections Spare cells and Revision
 register; integration notes, section Metal-only changes). The review of that
-change worked through the five failing cases E1 to E5. The rows R28 to R34
+change worked through the five failing cases E1 to E5. The rows R28 to R35
 are the other changes that moved the design in release 1.2.
 
 .. list-table::
@@ -298,8 +298,8 @@ are the other changes that moved the design in release 1.2.
        The distance is measured after legalization.
      - ``make check-spares`` (at most 15 um per level and clock, fails on
        release 1.1's layouts, which have no spares); spares-1; signoff-8,
-       where the partition passes and the top fails on one cluster that
-       legalization split (open)
+       where the partition passed and the top failed on one cluster that
+       legalization split (R34); release-1.2, where both levels pass
    * - E3
      - The placed netlist comparison refuses a spare flip-flop as an unread
        register, a revision bit flipped by metal with the RTL left alone fails
@@ -400,3 +400,18 @@ are the other changes that moved the design in release 1.2.
        it within its reach.
      - ``make check-spares`` on the working build of the change (top at
        most 12.43 um, partition unchanged at 11.48 um); release-1.2
+   * - R35
+     - The first release run of 1.2 failed the top's electrical check: the
+       net from a repair buffer to ``u_cluster3/test_mode`` read 139.2 ps of
+       slew at SS, against 120 ps. The functional constraints hold
+       ``test_mode`` constant, the timer gives a constant net no slew, and
+       power recovery after global routing had shrunk the tree, so no repair
+       saw it; release 1.1 and signoff-8 met the limit by their routes alone.
+     - serious
+     - The repair after global routing lifts the case analysis of
+       ``test_mode`` as it did that of ``scan_en``. That alone did not mend
+       the net, whose global route met the limit and whose detailed route
+       went round the FIFO SRAMs, so the top's ECO stage now repairs slew and
+       capacitance on the routed extraction, with both test inputs' case
+       analysis lifted, and routes the changed nets again.
+     - release-1.2 (electrical check at the top)

@@ -1025,7 +1025,12 @@ Repair and margins
 ------------------
 
 The layout repairs slew, capacitance, fanout, setup and hold on estimated
-parasitics before detailed routing, and hold once more after it. Every margin
+parasitics before detailed routing, and hold once more after it. The top's
+ECO stage then repairs slew and capacitance once more on the routed
+extraction and routes the changed nets again, because detailed routing can
+take a net a longer way than its global route (design review R35). The repair after global routing and the routed repair
+judge the trees of ``scan_en`` and ``test_mode`` with their case analysis
+lifted, since the timer gives a constant net no slew. Every margin
 that these repairs keep is derived from the correlation of the flow's
 estimates with sign-off on release 1.0's routed partition, path by path at SS
 and FF (``make correlate-parasitics``, run record *release-1.1*). Sign-off
@@ -1070,9 +1075,10 @@ clock gates.
        percentile, plus the 6.5 ps above
    * - slew and capacitance, every repair
      - 10%
-     - the worst slew at sign-off stays 7.5% under the 120 ps limit
-       (111 ps on the scan enable at SS), and the worst capacitance uses a
-       third of its limit
+     - the worst slew at sign-off stayed 7.5% under the 120 ps limit
+       (111 ps on the scan enable at SS, release 1.1), and the worst
+       capacitance uses a third of its limit; the routed repair at the top
+       keeps the same margin on the layout tool's extraction
 
 The hold gap is uneven, so a margin that covered its worst end everywhere
 would pad most registers: at 20 ps before routing the partition took 4,487
@@ -1366,7 +1372,7 @@ clock or chain, and scan tests it.
 Counts and distances
 ~~~~~~~~~~~~~~~~~~~~
 
-The layout of run signoff-8 gives these counts, with placed cells counted
+The layout of run release-1.2 gives these counts, with placed cells counted
 without fill and tap cells and with the spares (``make count-units``):
 
 .. list-table::
@@ -1390,14 +1396,14 @@ without fill and tap cells and with the spares (``make count-units``):
      - 6,310
      - 53 (43 on ``clk_core``, 7 on ``clk_pix``, 3 on ``clk_reg``)
      - 583
-     - 31,299
+     - 31,262
      - 1.86%
-     - 77.3 um2, 1.6% of 4,724 um2
+     - 77.3 um2, 1.6% of 4,727 um2
    * - block
      -
      - 281
      - 3,091
-     - 155,623
+     - 155,586
      - 1.99%
      -
 
@@ -1405,32 +1411,38 @@ The spares are part of each level's placed cells and of the block's total,
 which stays measured against the requirement's 118,000 cells. ``make
 count-units`` lists them as a unit of their own.
 
-The largest distances from a register to the nearest spare cell, on the
-routed layout of run spares-1, along x plus y and in a straight line:
+The largest straight-line distances from a register to the nearest spare
+cell on the routed layouts of run release-1.2 (``make check-spares``, which
+fails above 15 um):
 
 .. list-table::
    :header-rows: 1
 
    * - Level and clock
      - Registers
+     - Spare flip-flops
      - Flip-flop
      - Gate, worst kind
    * - ``pe_cluster``, ``clk_core``
      - 4,458
-     - 11.6 um, 10.4 um
-     - 13.3 um (``xor2``), 11.5 um (``nand2``)
+     - 114
+     - 10.40 um
+     - 11.48 um (``nand2``)
    * - ``vision_array``, ``clk_core``
      - 5,991
-     - 12.5 um, 10.9 um
-     - 13.9 um (``buf``), 11.9 um (``andor``)
+     - 86
+     - 11.34 um
+     - 12.43 um (``buf``)
    * - ``vision_array``, ``clk_pix``
      - 232
-     - 12.2 um, 10.4 um
-     - 12.2 um (``xor2``), 10.6 um (``nand2``)
+     - 14
+     - 10.59 um
+     - 10.64 um (``inv``)
    * - ``vision_array``, ``clk_reg``
      - 87
-     - 10.2 um, 8.9 um
-     - 12.5 um (``andor``), 10.5 um (``andor``)
+     - 6
+     - 9.59 um
+     - 10.91 um (``nor2``)
 
 Power
 -----

@@ -6,6 +6,12 @@ Metal-only changes) on copies of the layouts of run *signoff-8*, one change
 at each level. They are trials on copies and are not released; the first
 functional metal-only ECO will be a release of its own.
 
+Release 1.2's partition is byte for byte signoff-8's, so the partition's
+trial holds for the release as it stands. The top's layout changed after
+signoff-8 (design review R34 and R35), and its trial was repeated on release
+1.2's own top layout in part (section Top trial on release 1.2's layout,
+at the end).
+
 .. list-table::
    :header-rows: 1
 
@@ -49,7 +55,6 @@ The stage
     vision_array_revision
     patched rtl/csr.v into build/vision_array/eco_revision/source/rtl/csr.v
     patched tb/vision_array_id_tb.sv into build/vision_array/eco_revision/source/tb/vision_array_id_tb.sv
-    Verdict: EQUIVALENT (exit 0)
     Patch: 2 operations on 1 nets, routed on M2-M3
     Held 32114 nets with 714968 shapes
     Detailed route: 0 violations on the changed nets, 41604 between held nets
@@ -58,7 +63,8 @@ The stage
     Wiring faults: 0
 
 The top's variant was synthesized again from the patched RTL and proved equal
-to it before its layout was patched. The violations between held nets are
+to it by the synthesis flow's equivalence check before its layout was
+patched. The violations between held nets are
 those of the held wiring as special wiring, which is not merged into shapes;
 the whole spliced layout is checked again with its nets as ordinary nets.
 
@@ -222,3 +228,63 @@ Not run or not checked
   place. The flat checks read it with the released top.
 * Neither variant is released. The patches stay in ``eco/`` as the proving
   trials of release 1.2.
+
+Top trial on release 1.2's layout
+---------------------------------
+
+The same top patch was applied to the working build of commit 98508ec,
+whose final DEF files equal those of the release run (run record
+*release-1.2*), with ``make eco-vision_array ECO=revision NUM_CORES=4``
+after ``scripts/eco.mk`` had been made to build a variant again when its
+released layout changes (commit 76a6ece; before it, make kept a variant of
+an earlier layout, whose ``[frozen]`` check failed against the new DEF, and
+that run was discarded). The stage:
+
+.. code-block:: text
+
+    Patch: 2 operations on 1 nets, routed on M2-M3
+    Held 32077 nets with 714571 shapes
+    Detailed route: 0 violations on the changed nets, 41078 between held nets
+    Net u_csr.revision\[0\]: 2 pins, 1.62 um of wire
+    Whole layout: 0 routing violations
+    Wiring faults: 0
+
+The resynthesized netlist of the patched RTL was proved equal to it, as
+before. Each group ran with ``signoff run signoff/vision_array_revision.toml
+--only GROUP -j 4``, beside the release run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - ``vision_array_revision`` on release 1.2's layout
+   * - ``frozen``
+     - PASS, 19 of 19, 155 s: cells added 1, removed 1, resized 0, moved 0,
+       nets rerouted 1
+   * - ``electrical``
+     - PASS, 19 of 19, 390 s
+   * - ``slack``
+     - PASS, 42 of 42, 546 s: setup +130.5 ps, hold +11.0 ps (release 1.2:
+       the same)
+   * - ``equiv``
+     - PASS, 6 of 6, 71 s
+   * - ``rtl``
+     - PASS, 6 of 6, 171 s
+   * - ``bench``
+     - PASS, 16 of 16, 71 s, with the patched revision testbench as its
+       extra bench
+   * - ``routing``
+     - PASS, 6 of 6, 490 s
+   * - ``lvs``
+     - PASS, 7 of 7, 656 s
+
+``make eco-id-vision_array ECO=revision`` passed on the variant's patched RTL
+and on its netlist (29 reads each, ``ID`` at ``0x5641_1201``), and the
+released testbench failed on the variant's netlist with the same two errors
+as on signoff-8's (``register 0f expected 56411200, got 56411201``).
+
+Not run on release 1.2's top layout: the DRC group (it passed on
+signoff-8's layout in 5,759 s at 4 threads, more than the time left beside
+the release run), and the flat timing, flat clock, trunk, spare distance
+and revision tie checks of ``make eco-checks-vision_array``.
+
