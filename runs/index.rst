@@ -301,7 +301,56 @@ Records of the runs that decided something follow the table.
      -
      - 0
      - cells of signoff-8, 1 net rerouted
-
+   * - release-1.2, first run
+     - ``pe_cluster``
+     - routed, sign-off PASS with the release bars, clean checkout of 4fe33b7
+     - +68.1
+     - 0
+     - +8.3 (FF)
+     -
+     - 0
+     - 4,435 um2 cells, 627 spare cells of 31,081
+   * - release-1.2, first run
+     - ``vision_array``
+     - routed, ECO, sign-off FAIL on the electrical check (slew of the
+       ``test_mode`` net to ``u_cluster3``), clean checkout of 4fe33b7;
+       stopped during the DRC; slack from a partial run on the working build
+       of the same layout
+     - +130.4
+     - 0
+     - +11.0 (FF)
+     -
+     - not run
+     - 4,726 um2 cells, 583 spare cells of 31,259
+   * - release-1.2
+     - ``pe_cluster``
+     - routed, sign-off PASS with the release bars, clean checkout of 98508ec
+     - +68.1
+     - 0
+     - +8.3 (FF)
+     -
+     - 0
+     - 4,435 um2 cells, 627 spare cells of 31,081
+   * - release-1.2
+     - ``vision_array``
+     - routed, ECO with the routed slew repair, sign-off PASS with the release
+       bars, clean checkout of 98508ec
+     - +130.5
+     - 0
+     - +11.0 (FF)
+     -
+     - 0
+     - 4,727 um2 cells, 583 spare cells of 31,262
+   * - eco-trial-1.2
+     - ``vision_array``
+     - metal-only ECO variant ``revision`` of release 1.2's layout; frozen,
+       electrical, slack, equiv, rtl, bench, routing and lvs PASS
+     - +130.5
+     - 0
+     - +11.0 (FF)
+     -
+     - not run
+     - cells of release 1.2, 1 net rerouted
 The main figures of the last whole sign-off run of each level are kept in
 runs/signoff.csv, which the sign-off command writes.
 
@@ -328,3 +377,4 @@ Records
    eco-1
    signoff-8
    eco-trial-1.2
+   release-1.2
