@@ -4,7 +4,7 @@ release-1.2: spare cells, a metal-programmable revision and a proved metal-only 
 Release 1.2 is commit 98508ec. It was built by one ``make signoff
 SIGNOFF_ARGS=--release SIGNOFF_CORES=14`` in a fresh clone of that commit
 with an empty build folder, started at 19:05 UTC on 21 December 2026 and
-was still in ``make handoff``, its last step, at 22:07 UTC when this record was first written: synthesis, both layouts to GDS at
+ended at 22:53 UTC (229 minutes, exit 0): synthesis, both layouts to GDS at
 the pinned 8 threads, the top's ECO stage, both whole sign-off runs with the
 release bars, the scan shift, reset X and revision checks, the project's
 checks, the drop run with the FIFO SRAMs at 1.5 times their power, and
@@ -318,7 +318,42 @@ SRAM at 1.5 times its power (a partial run, no sign-off):
 Hand-off
 --------
 
-``make handoff`` had not finished when this record was first written.
+``make handoff`` ran last in the same ``make signoff``, and every check of
+its views passed:
+
+.. code-block:: text
+
+    liberty pe_cluster slow: 1648 values compared, 2 pulse and period arcs left out, 0 failures (tolerance 0.5 ps or 1%)
+    liberty pe_cluster typical: 1648 values compared, 2 pulse and period arcs left out, 0 failures (tolerance 0.5 ps or 1%)
+    liberty pe_cluster fast: 1648 values compared, 2 pulse and period arcs left out, 0 failures (tolerance 0.5 ps or 1%)
+    signoff pe_cluster: 8 worst slacks compared, largest difference 0.00 ps, 0 over 1.0 ps
+    liberty vision_array slow: 2159 values compared, 6 pulse and period arcs left out, 0 failures (tolerance 0.5 ps or 1%)
+    liberty vision_array typical: 2159 values compared, 6 pulse and period arcs left out, 0 failures (tolerance 0.5 ps or 1%)
+    liberty vision_array fast: 2159 values compared, 6 pulse and period arcs left out, 0 failures (tolerance 0.5 ps or 1%)
+    signoff vision_array: 8 worst slacks compared, largest difference 0.00 ps, 0 over 1.0 ps
+    constraints vision_array func fast: 1085 port slacks compared, largest difference -0.001 ps, 0 failures
+    clock trunk pe_cluster clk_core: 71 nets, 98.1% of 3042.5 um on M5 and M6, 371 leaf nets with 5252.4 um, 0 partition clock pins
+    clock trunk vision_array clk_core: 34 nets, 97.3% of 2289.0 um on M6 and M7, 297 leaf nets with 5539.4 um, 4 partition clock pins
+    clock trunk vision_array clk_pix: 3 nets, 98.4% of 195.5 um on M6 and M7, 15 leaf nets with 334.5 um, 0 partition clock pins
+    clock trunk vision_array clk_reg: 2 nets, 98.5% of 42.8 um on M6 and M7, 5 leaf nets with 126.2 um, 0 partition clock pins
+
+Each level's SPEF views are sign-off's extraction of this run, and the
+derated reports give sign-off's worst setup and hold slack at every mode at
+SS and FF, with no difference at two decimals
+(``runs/release-1.2/handoff_*_signoff.log``). The flat derated reports
+(``runs/release-1.2/derated_summary.txt``) have no sign-off run to compare
+with:
+
+.. code-block:: text
+
+    derated flat_func_slow setup: WNS +67.2 ps      hold: WNS +31.3 ps
+    derated flat_func_fast setup: WNS +338.6 ps     hold: WNS +10.2 ps
+    derated flat_shift_slow setup: WNS +889.1 ps    hold: WNS +31.3 ps
+    derated flat_shift_fast setup: WNS +1072.4 ps   hold: WNS +10.2 ps
+
+Against release 1.1's flat derated reports (+66.0 ps setup, +4.3 ps hold),
+setup is 1.2 ps and hold 5.9 ps better. The trunk reports are in
+``runs/release-1.2/``.
 
 ECO trials
 ----------
