@@ -415,3 +415,16 @@ are the other changes that moved the design in release 1.2.
        capacitance on the routed extraction, with both test inputs' case
        analysis lifted, and routes the changed nets again.
      - release-1.2 (electrical check at the top)
+   * - R36
+     - A run of 256 or more lines dropped with ``EARLY`` or ``FULL`` shifted
+       a block's line numbers by 256 for good, since the count stored beside
+       the committed line had 8 bits: after ten kept lines and 256 dropped
+       ones, the next kept line became line 10 rather than 266. Two blocks
+       whose runs differed then selected rows 256 apart at every line wait
+       until a core reset.
+     - serious
+     - The drop count, its entries beside the committed lines and the line
+       writer's count of numbers left to skip have the 16 bits of the line
+       numbers.
+     - ``dropped`` (runs of 256 and 300 ``EARLY`` lines, each followed by
+       the numbering check)

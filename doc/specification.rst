@@ -387,9 +387,10 @@ side therefore only ever sees whole, aligned lines.
 
 Every ``pixel_first`` opens a line number, whether its line is kept or not. The
 write side counts the lines that it drops with ``FULL`` or ``EARLY`` since the
-line that it committed last, and stores the count (8 bits, modulo 256) beside
-the next line that it commits. A beat dropped with ``LONG`` or ``ORPHAN`` opens
-no line and is not counted. The count is cleared by a reset of either side.
+line that it committed last, and stores the count (16 bits, the width of the
+line numbers) beside the next line that it commits. A beat dropped with
+``LONG`` or ``ORPHAN`` opens no line and is not counted. The count is cleared
+by a reset of either side.
 
 Line writer
 -----------
@@ -414,10 +415,11 @@ line. A skipped line counts as complete, writes nothing, and marks its ring
 position lost until a later line is written there. Line ``n`` is therefore the
 ``n``-th line to open since the core reset in every block, wherever the drops
 fell, so a line wait selects the same image row across the die and only the
-dropped row is lost. A run of 256 or more dropped lines is counted modulo 256,
-which keeps the ring positions and every block alike. The lines held in the
-FIFO at a reset of the pixel side are not counted, so after a pixel reset the
-blocks select the same rows only if their FIFOs held the same lines.
+dropped row is lost. The count has the range of the line numbers, so a run of
+any length keeps the line numbers, the ring positions and every block alike.
+The lines held in the FIFO at a reset of the pixel side are not counted, so
+after a pixel reset the blocks select the same rows only if their FIFOs held
+the same lines.
 
 An operation uses the line store if it is ``STORE``, or if it reads A from
 ``LS``. NOP and ``LUTLD`` never use it.

@@ -35,7 +35,7 @@ STORE_LATENCY = 5
 ISSUE_LIMIT = 10_000_000
 
 DROP_EARLY = 2
-DROP_COUNT_MODULO = 256
+DROP_COUNT_MODULO = 1 << 16
 
 
 class ProgramError(Exception):
@@ -106,10 +106,10 @@ def number_lines(kept):
 
     kept has one entry per pixel_first, true when the FIFO kept the line. The
     lines dropped before a kept line skip as many line numbers, counted modulo
-    256, and a skipped number marks its ring position lost. Returns the line
-    number of each opened line (None for a dropped line that no kept line
-    follows yet, or whose number the modulo folded away) and, for each line
-    number, its ring position and lost mark.
+    65,536 (the range of the line numbers), and a skipped number marks its ring
+    position lost. Returns the line number of each opened line (None for a
+    dropped line that no kept line follows yet, or whose number the modulo
+    folded away) and, for each line number, its ring position and lost mark.
     """
     numbers = []
     marks = []

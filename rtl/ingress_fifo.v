@@ -11,7 +11,7 @@ module ingress_fifo (
     input  wire         read_enable,
     output wire [127:0] read_data,
     output wire [3:0]   read_lines,
-    output wire [7:0]   read_drops,
+    output wire [15:0]  read_drops,
     output wire         read_flush,
     output wire [3:0]   drop_event
 );
@@ -49,7 +49,7 @@ module ingress_fifo (
     wire [3:0]   write_line_gray;
     wire [3:0]   read_line_gray;
     wire [3:0]   drop_toggle;
-    wire [63:0]  line_drops;
+    wire [127:0] line_drops;
     wire         ram_write_enable;
     wire [6:0]   ram_write_address;
     wire [127:0] ram_write_data;

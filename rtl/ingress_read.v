@@ -5,11 +5,11 @@ module ingress_read (
     input  wire       reset_n,
     input  wire [3:0] write_line_gray,
     input  wire [3:0] drop_toggle,
-    input  wire [63:0] line_drops,
+    input  wire [127:0] line_drops,
     output reg  [3:0] read_line_gray,
     input  wire       read_enable,
     output reg  [3:0] read_lines,
-    output reg  [7:0] read_drops,
+    output reg  [15:0] read_drops,
     output reg        read_flush,
     output reg  [3:0] drop_event,
     output wire       ram_read_enable,
@@ -65,7 +65,7 @@ module ingress_read (
     // Take the drop count of the head line once the line is published
     always @(posedge clk) begin
         if (write_line != read_line)
-            read_drops <= line_drops[8*read_line[2:0] +: 8];
+            read_drops <= line_drops[16*read_line[2:0] +: 16];
     end
 
     // Return read lines to the write side

@@ -9,7 +9,7 @@ module ingress_write (
     input  wire [3:0]   read_line_gray,
     output reg  [3:0]   write_line_gray,
     output reg  [3:0]   drop_toggle,
-    output reg  [63:0]  line_drops,
+    output reg  [127:0] line_drops,
     output wire         ram_write_enable,
     output wire [6:0]   ram_write_address,
     output wire [127:0] ram_write_data
@@ -116,17 +116,19 @@ module ingress_write (
     end
 
     // Count the lines dropped since the last commit
-    reg  [7:0]   drop_count;
+    // The count is as wide as the line numbers, so a run of any length keeps
+    // the numbering of every block alike.
+    reg  [15:0]  drop_count;
 
     wire         line_dropped = drop[DROP_FULL] || drop[DROP_EARLY];
 
     always @(posedge clk) begin
         if (!reset_n)
-            drop_count <= 8'd0;
+            drop_count <= 16'd0;
         else if (commit)
-            drop_count <= 8'd0;
+            drop_count <= 16'd0;
         else if (line_dropped)
-            drop_count <= drop_count + 8'd1;
+            drop_count <= drop_count + 16'd1;
     end
 
     // Store the count beside the committed line
@@ -140,7 +142,7 @@ module ingress_write (
     always @(posedge clk) begin
         for (entry = 0; entry < 8; entry = entry + 1) begin
             if (commit && (write_line[2:0] == entry[2:0]))
-                line_drops[8*entry +: 8] <= drop_count;
+                line_drops[16*entry +: 16] <= drop_count;
         end
     end
 

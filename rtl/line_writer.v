@@ -6,7 +6,7 @@ module line_writer (
     output wire         read_enable,
     input  wire [127:0] read_data,
     input  wire [3:0]   read_lines,
-    input  wire [7:0]   read_drops,
+    input  wire [15:0]  read_drops,
     input  wire         read_flush,
     input  wire [7:0]   line_written,
     input  wire [15:0]  line_base,
@@ -53,13 +53,13 @@ module line_writer (
     reg  [3:0]  send_beat;
 
     reg         drops_taken;
-    reg  [7:0]  drops_left;
+    reg  [15:0] drops_left;
 
     wire        head_free = !line_active && (pending == 8'd0) && (read_lines != 4'd0) && !read_flush;
     wire        take_drops = head_free && !drops_taken;
     wire        step = head_free && drops_taken && window_open && !window_stale;
-    wire        skip = step && (drops_left != 8'd0);
-    wire        start = step && (drops_left == 8'd0);
+    wire        skip = step && (drops_left != 16'd0);
+    wire        start = step && (drops_left == 16'd0);
 
     // Take the count of lines dropped ahead of the head line
     always @(posedge clk) begin
@@ -75,7 +75,7 @@ module line_writer (
         if (take_drops)
             drops_left <= read_drops;
         else if (skip)
-            drops_left <= drops_left - 8'd1;
+            drops_left <= drops_left - 16'd1;
     end
 
     // Read one beat per cycle

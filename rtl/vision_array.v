@@ -201,7 +201,7 @@ module vision_array (
     wire         read_enable;
     wire [127:0] read_data;
     wire [3:0]   read_lines;
-    wire [7:0]   read_drops;
+    wire [15:0]  read_drops;
     wire         read_flush;
 
     ingress_fifo u_ingress_fifo (

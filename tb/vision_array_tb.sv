@@ -2349,6 +2349,20 @@ module vision_array_tb;
     check_drops(DROP_EARLY, "70 EARLY lines");
     check_numbering("70 EARLY lines");
 
+    note("dropped: 256 EARLY lines in a row");
+    push_early_lines(256, 3);
+    repeat (2) tag = push_clean_line(1'b1, 6);
+    wait_tag(tag, 80000, "256 EARLY lines");
+    check_drops(DROP_EARLY, "256 EARLY lines");
+    check_numbering("256 EARLY lines");
+
+    note("dropped: 300 EARLY lines in a row");
+    push_early_lines(300, 3);
+    repeat (2) tag = push_clean_line(1'b1, 6);
+    wait_tag(tag, 80000, "300 EARLY lines");
+    check_drops(DROP_EARLY, "300 EARLY lines");
+    check_numbering("300 EARLY lines");
+
     note("dropped: EARLY lines at WINDOW 8");
     pause_program();
     set_window(8);
