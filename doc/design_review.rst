@@ -428,3 +428,32 @@ are the other changes that moved the design in release 1.2.
        numbers.
      - ``dropped`` (runs of 256 and 300 ``EARLY`` lines, each followed by
        the numbering check)
+   * - R37
+     - A reset of one side of the register port asserted during an access.
+       The other side's reset synchronizer cleared at once, so the reset
+       reached the synchronous resets of ``csr_req``, ``csr_write``,
+       ``csr_addr`` and ``csr_wdata`` at a time unrelated to ``clk_core``
+       while the control registers stayed out of reset. A split capture
+       could make a write land, with some data bits cleared, on a
+       lower-numbered register: a write of 0x21 to ``WINDOW`` as 0x01 to
+       ``CTRL``, which starts a halted program. A core reset in the cycle of
+       an acknowledge could likewise give ``reg_ack`` 1 with part of
+       ``reg_rdata`` cleared.
+     - serious
+     - Only the request bit, the acknowledge and the handshake's state take
+       a reset from the other side. The held fields, the core side's fields
+       and its read data load without a reset, and ``reg_rdata`` takes its
+       reset through a two-stage synchronizer on ``clk_reg``, so an access
+       is made whole or not at all and an acknowledge carries whole data.
+       The ingress FIFO's read side takes the write side's reset the same
+       way and is left as it is: each bit of its split first capture keeps
+       its value from before the assertion or clears, and the line writer
+       reads only ``read_flush`` and whether ``read_lines`` is zero (the
+       drop count has no reset). It therefore takes the step that it would
+       take with the assertion one edge later, or none, and a line that it
+       starts then is abandoned before a beat is sent, since ``read_flush``
+       is 1 from the next edge for at least three cycles.
+     - Not testable in the bench: a cycle-based run resets every flip-flop
+       in the same edge. The argument in this row and the crossing entries
+       of the sign-off configuration; ``resets``, ``short_resets``,
+       ``register_reset`` and ``restart`` pass on the changed port

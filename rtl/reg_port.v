@@ -101,12 +101,11 @@ module reg_port (
         end
     end
 
+    // Hold the fields without a reset
+    // A reset from the other side asserts at a time unrelated to clk_core,
+    // which samples these fields, so they change only when a request is taken.
     always @(posedge clk_reg) begin
-        if (!request_reset_n) begin
-            hold_write <= 1'b0;
-            hold_addr <= 8'd0;
-            hold_wdata <= 32'd0;
-        end else if (take) begin
+        if (take) begin
             hold_write <= reg_write;
             hold_addr <= reg_addr;
             hold_wdata <= reg_wdata;
@@ -114,17 +113,33 @@ module reg_port (
     end
 
     // Acknowledge for one cycle with the read data
+    // request_reset_n asserts at a time unrelated to clk_reg when the core
+    // side resets, so only the acknowledge takes it. The read data takes it
+    // through a synchronizer on clk_reg, so that an acknowledge in the edge
+    // that meets the assertion carries the whole read data.
+    reg  [1:0]  rdata_reset_chain;
+
+    always @(posedge clk_reg) begin
+        rdata_reset_chain <= {rdata_reset_chain[0], request_reset_n};
+    end
+
+    wire        rdata_reset_n = rdata_reset_chain[1];
+
     always @(posedge clk_reg) begin
         if (!request_reset_n) begin
             reg_ack <= 1'b0;
-            reg_rdata <= 32'd0;
             acknowledge_seen <= 1'b0;
         end else begin
             reg_ack <= answer;
             acknowledge_seen <= acknowledge_sync;
-            if (answer)
-                reg_rdata <= answer_rdata;
         end
+    end
+
+    always @(posedge clk_reg) begin
+        if (!rdata_reset_n)
+            reg_rdata <= 32'd0;
+        else if (answer)
+            reg_rdata <= answer_rdata;
     end
 
     // Pass the request toggle to the core side
@@ -143,35 +158,43 @@ module reg_port (
     );
 
     // Make the access with the held fields, which are stable by now
+    // access_reset_n asserts at a time unrelated to clk_core when the
+    // register side resets, while the registers stay out of reset. Only the
+    // request bit takes it, so the edge that meets the assertion makes the
+    // access whole or not at all; the fields load without a reset.
     wire        access = request_sync != request_seen;
 
     always @(posedge clk_core) begin
         if (!access_reset_n) begin
             request_seen <= 1'b0;
             csr_req <= 1'b0;
-            csr_write <= 1'b0;
-            csr_addr <= 8'd0;
-            csr_wdata <= 32'd0;
         end else begin
             request_seen <= request_sync;
             csr_req <= access;
-            if (access) begin
-                csr_write <= hold_write;
-                csr_addr <= hold_addr;
-                csr_wdata <= hold_wdata;
-            end
+        end
+    end
+
+    always @(posedge clk_core) begin
+        if (access) begin
+            csr_write <= hold_write;
+            csr_addr <= hold_addr;
+            csr_wdata <= hold_wdata;
         end
     end
 
     // Return the read data and the acknowledge toggle
+    // The read data loads without a reset, since clk_reg may sample it in
+    // the edge at which a reset asserts here.
     always @(posedge clk_core) begin
-        if (!access_reset_n) begin
-            answer_rdata <= 32'd0;
+        if (!access_reset_n)
             acknowledge_toggle <= 1'b0;
-        end else if (csr_req) begin
-            answer_rdata <= csr_write ? 32'd0 : csr_rdata;
+        else if (csr_req)
             acknowledge_toggle <= !acknowledge_toggle;
-        end
+    end
+
+    always @(posedge clk_core) begin
+        if (csr_req)
+            answer_rdata <= csr_write ? 32'd0 : csr_rdata;
     end
 
     sync_cell #(

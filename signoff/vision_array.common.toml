@@ -60,23 +60,23 @@ reason = "request and acknowledge toggles of the register-port handshake"
 scheme = "qualified"
 from = ["u_reg_port.hold_write", "u_reg_port.hold_addr", "u_reg_port.hold_wdata"]
 to = ["u_reg_port.csr_write", "u_reg_port.csr_addr", "u_reg_port.csr_wdata"]
-reason = "request fields held from the request toggle until the acknowledge, taken on the synchronized toggle"
+reason = "request fields held from the request toggle until the acknowledge, taken on the synchronized toggle; neither side resets them, so a reset asserted on either side cannot split their capture"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_port.answer_rdata"]
 to = ["u_reg_port.reg_rdata"]
-reason = "read data held from the acknowledge toggle until the next request, taken on the synchronized toggle"
+reason = "read data held from the acknowledge toggle until the next request, taken on the synchronized toggle; answer_rdata has no reset, and reg_rdata takes its reset through a two-stage synchronizer on clk_reg, so an acknowledge in the edge that meets a reset assertion carries whole data"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_pix_n", "rst_reg_n"]
-reason = "reset ports, asserted asynchronously and released through a reset synchronizer in their domain"
+reason = "reset ports, asserted asynchronously and released through a reset synchronizer in their domain; the assertion reaches the synchronous resets of its own domain, which stays in reset for at least two edges after any split first capture"
 
 [[crossing]]
 scheme = "reset"
 from = ["u_core_reset.chain[2]", "u_pix_reset.chain[1]", "u_reg_reset.chain[1]", "u_ingress_fifo.u_core_reset_pix.chain[1]", "u_reg_port.u_core_reset_reg.chain[1]", "u_reg_port.u_request_reset_core.chain[2]"]
-reason = "synchronized resets of one domain that reset a structure spanning two, released into the other domain through its own reset synchronizer"
+reason = "synchronized resets of one domain that reset a structure spanning two, released into the other domain through its own reset synchronizer and asserted there at once. In the register port only the request bit, the acknowledge and the handshake state take the assertion from the other side; the fields and read data load without a reset, so an access is made whole or not at all. In the ingress FIFO read side a split first capture keeps each bit at its value before the assertion or clears it, so the line writer takes the step it would take with the assertion one edge later or none, and a line it starts then is abandoned before a beat is sent (Design review, R37)"
 
 # Supply bumps
 # VDD and VSS bumps stand on M9 straps of their rail, 43.2 um apart in x
