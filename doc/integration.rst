@@ -718,8 +718,8 @@ The inputs of the spare gates and the data input of each spare flip-flop
 hang on the cluster's tie net, and the gate outputs are open. The spare
 cells' places are in the released DEF.
 
-The register ``ID`` (register number 0x0F) reads ``0x5641_1200`` in release
-1.2: the block code ``0x5641`` in bits 31:16, the all-layer release ``0x12``
+The register ``ID`` (register number 0x0F) reads ``0x5641_1300`` in release
+1.3: the block code ``0x5641`` in bits 31:16, the all-layer release ``0x13``
 in bits 15:8 and the metal revision ``0x00`` in bits 7:0. Bit N of 15:0 is
 driven by the tie cell ``u_csr.u_revisionN.tie.u_cell``, and the unused tie
 cell of the other polarity, ``u_csr.u_revisionN.tie.u_cell_flip``, stands

@@ -411,7 +411,7 @@ Reserved bits read 0.
      - ``ID``
      - RO
      - 31:16 block code, 15:8 all-layer release, 7:0 metal revision
-     - 0x 5641 1200
+     - 0x 5641 1300
      - revision of the block (specification, section Revision register)
 
 Handshakes

@@ -685,7 +685,7 @@ to. It is read-only, and a write to it changes no register.
 
    * - Bits
      - Field
-     - Value in release 1.2
+     - Value in release 1.3
      - Encoding
    * - 31:16
      - block code
@@ -693,16 +693,16 @@ to. It is read-only, and a write to it changes no register.
      - the letters ``VA`` in ASCII, fixed for this block
    * - 15:8
      - all-layer release
-     - 0x12
+     - 0x13
      - major number in bits 15:12 and minor number in bits 11:8, so release
-       1.2 is 0x12
+       1.3 is 0x13
    * - 7:0
      - metal revision
      - 0x00
      - 0 at each all-layer release, one more for each metal-only revision
        after it
 
-Release 1.2 therefore reads 0x5641_1200.
+Release 1.3 therefore reads 0x5641_1300.
 
 A metal-only revision changes the metal and via layers and keeps every base
 layer, so bits 15:0 must be set by wiring alone. Each of them is driven by a

@@ -9,7 +9,7 @@ CTRL, START, LOAD, LUT, WINDOW, STATUS, DROPS, FLAGS, LINES = range(9)
 ID = 0x0F
 
 # Block code, all-layer release 1.2 and metal revision 0
-ID_VALUE = 0x5641_1200
+ID_VALUE = 0x5641_1300
 
 NOP, MOV, ADD, SUB, AND, OR, XOR, MUL, MAC, MSU, LDACC, RDACC, CMP, MORPH, \
     OUT, STORE, LUTLD = range(17)

@@ -37,7 +37,7 @@ module csr (
 
     // Block code, all-layer release 1.2 and metal revision 0
     localparam [15:0] BLOCK_CODE = 16'h5641;
-    localparam [15:0] REVISION   = 16'h1200;
+    localparam [15:0] REVISION   = 16'h1300;
 
     // Decode the write
     wire       write = csr_req && csr_write;

@@ -9,7 +9,7 @@ module vision_array_id_tb;
                                                      8'h08, 8'h0F};
   localparam logic [31:0] listed_reset [LISTED] = '{32'h0000_0000, 32'h0000_0000, 32'h0000_0000, 32'h0000_0000,
                                                     32'h0000_0001, 32'hFFFF_0002, 32'h0000_0000, 32'h0000_0000,
-                                                    32'h0000_0000, 32'h5641_1200};
+                                                    32'h0000_0000, 32'h5641_1300};
   localparam int ID_INDEX = 9;
 
   // Unlisted numbers, among them every number one bit away from ID's
