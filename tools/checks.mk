@@ -133,3 +133,26 @@ $(foreach run,$(ID_RUNS),$(eval $(call id_check,$(run))))
 check-id: $(CHECKS_DIR)/id/final.pass
 check-id-rtl: $(CHECKS_DIR)/id/rtl.pass
 check-id-synth: $(CHECKS_DIR)/id/synth.pass
+
+# Egress timing probe
+# The top testbench's morph test runs each of the probe's cases from a folder
+# of its own, with the probe bound into the top. The probe prints figures and
+# judges nothing; the run fails unless the bench passes and the figures print.
+PROBE_DIR ?= build/probe
+PROBE_SOURCES = $(abspath $(CHECKS_DIR)/scan/cells.v $(XPROP_RTL) $(wildcard rtl/sim/*.v) tb/vision_array_tb.sv \
+  tests/probes/egress_timing.sv)
+
+.PHONY: probe-egress
+
+probe-egress: $(CHECKS_DIR)/scan/cells.v
+	@rm -rf $(PROBE_DIR)
+	@mkdir -p $(PROBE_DIR)
+	@$(PYTHON) tests/probes/egress_cases.py $(PROBE_DIR)
+	@for folder in $(PROBE_DIR) $(PROBE_DIR)/headers; do \
+	    echo "egress probe in $$folder, logged in $$folder/probe.log"; \
+	    ( cd $$folder && $(poppy_run) --top vision_array_tb +test=morph $(PROBE_SOURCES) > probe.log 2>&1 ) \
+	        || { tail -n 20 $$folder/probe.log; exit 1; }; \
+	    grep -E '^(egress probe|BENCH)' $$folder/probe.log; \
+	    grep -q '^BENCH PASS$$' $$folder/probe.log || exit 1; \
+	    grep -q '^egress probe: [0-9]* beats in' $$folder/probe.log || exit 1; \
+	done
