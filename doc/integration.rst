@@ -142,6 +142,8 @@ Clocks
 
 The three functional clocks are asynchronous to each other. All crossings are
 synchronized inside the block, and the clocks need no phase relation.
+``clk_pix`` runs continuously. A line reaches the core side two ``clk_pix``
+edges after its last beat.
 
 ``clk_core`` must reach all eight blocks together, because neighbours exchange
 data each cycle and the stall loop spans the row. Inside the block a spine
@@ -265,6 +267,11 @@ the issue of cycle ``t + 2`` in every block (specification, section Array
 lockstep). The OR must gather the requests of the whole row within the
 output delay of ``array_stall_out``.
 
+A pause of the row, ``RUN`` written to 0 in every block, that meets the
+``HALT`` lets the blocks halt, and a write of ``RUN`` 1 to a block then starts
+that block alone at ``START``. Read ``STATUS`` in every block, and write
+``RUN`` to 1 only if each shows neither running nor halted.
+
 Resets
 ------
 
@@ -293,8 +300,12 @@ synchronizers have released.
 You can assert and release the three resets in any order. A structure that
 spans two domains leaves reset only after both of its resets have passed their
 synchronizers, the side of the slower clock first. The register port therefore
-takes a request once ``rst_core_n`` and ``rst_reg_n`` are both released, and
-the FIFO takes a line once ``rst_core_n`` and ``rst_pix_n`` are both released.
+takes a request once ``rst_core_n`` and ``rst_reg_n`` are both released. The
+FIFO's write side leaves reset once ``rst_pix_n`` is released and the core
+side is out of reset; after ``rst_core_n`` alone, that is at the second
+``clk_pix`` edge after the core side, three ``clk_core`` edges after
+``rst_core_n`` rises. A ``pixel_first`` at the next ``clk_pix`` edge starts a
+line that is taken, and a beat before it is lost without a cause bit.
 What each reset does alone is given in the interface description, section
 Reset of one domain.
 

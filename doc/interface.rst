@@ -432,9 +432,9 @@ write. A word sent without a credit is lost.
 Register port
 ~~~~~~~~~~~~~
 
-The port takes a request in the second ``clk_reg`` cycle after ``reg_req``
-rises while it is idle. It samples ``reg_write``, ``reg_addr`` and
-``reg_wdata`` in that cycle, and later changes before ``reg_ack`` have no
+The port takes a request, while it is idle, at the second rising ``clk_reg``
+edge at which ``reg_req`` is 1, and samples ``reg_write``, ``reg_addr`` and
+``reg_wdata`` at that edge. Later changes before ``reg_ack`` have no
 effect. An access takes about five ``clk_reg`` cycles. ``reg_rdata`` carries the read
 value in the cycle of ``reg_ack`` and 0 for a write, and holds its value
 between acknowledges.
@@ -511,7 +511,11 @@ Reset of one domain
      - ``instr_ready`` rises once the three-stage synchronizer releases, and
        the sender may then send a word in the first cycle in which it sees 1.
        The register port takes a request once both of its sides are out of
-       reset.
+       reset. The FIFO's write side leaves the reset at the second
+       ``clk_pix`` edge after the core side does, three ``clk_core`` edges
+       after ``rst_core_n`` rises. A ``pixel_first`` at the next ``clk_pix``
+       edge starts a line that is taken; a beat before it is lost without a
+       cause bit.
    * - ``rst_pix_n``
      - The write side rewinds and the core side empties the FIFO. A line that
        the line writer has started is abandoned, and its ring position is

@@ -292,12 +292,13 @@ in the line store selects that byte into ``WR`` first.
 Pipeline and result latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The pipeline is exposed. An operation is in the decoder register in cycle
-``d`` and in the PE operation register in cycle ``d + 4``. The operand stage
-selects A and B into the operand register at the end of ``d + 4``, EX1
-(multiplier, ALU, comparator, morphology) registers at the end of ``d + 5``,
-and EX2 (shifter, accumulator, saturation) writes back at the end of
-``d + 6``.
+The pipeline is exposed. An operation issued in cycle ``c``, a cycle with
+``array_stall_in`` at 0 or a forced cycle of ``WAIT`` or ``HALT``, is in the
+decoder register in cycle ``d = c + 1``. It is in the PE operation register in
+cycle ``d + 4``. The operand stage selects A and B into the operand register at
+the end of ``d + 4``, EX1 (multiplier, ALU, comparator, morphology) registers
+at the end of ``d + 5``, and EX2 (shifter, accumulator, saturation) writes back
+at the end of ``d + 6``.
 
 The latency of a result is the least distance in issue cycles at which a
 later operation sees it:
@@ -374,16 +375,18 @@ The write side drops beats and records the cause in a sticky bit of
    * - a 17th beat without ``pixel_first``
      - ``LONG``
      - that beat and all beats up to the next ``pixel_first``
-   * - a beat without ``pixel_first`` while no line is open (after a reset
-       or a drop)
+   * - a beat without ``pixel_first`` while no line is open (after a reset)
      - ``ORPHAN``
      - that beat and all beats up to the next ``pixel_first``
 
 The cause is recorded on the first dropped beat, and the rest of the dropped
-beats set nothing, so ``ORPHAN`` is seen only after a reset. The 16 beats before a
-17th have been committed and stay. A reset of either side empties the FIFO and
-rewinds the write side, which then waits for the next ``pixel_first``. The core
-side therefore only ever sees whole, aligned lines.
+beats set nothing, so ``ORPHAN`` is seen only after a reset. After a line
+dropped with ``FULL``, its later beats, a 17th beat included, set nothing, and
+a ``pixel_first`` before its 16th beat opens the next line without ``EARLY``;
+that line is dropped with ``FULL`` again if no line is free. The 16 beats
+before a 17th have been committed and stay. A reset of either side empties the
+FIFO and rewinds the write side, which then waits for the next ``pixel_first``.
+The core side therefore only ever sees whole, aligned lines.
 
 Every ``pixel_first`` opens a line number, whether its line is kept or not. The
 write side counts the lines that it drops with ``FULL`` or ``EARLY`` since the
@@ -431,7 +434,10 @@ Window
 the line base and the lines before it. The line writer starts line ``n``
 only if ``n <= base - WINDOW + 64``, so it never overwrites a line inside the
 window or a complete line that the program has not reached yet. When it cannot
-write, the FIFO fills and the ingress drops lines with ``FULL``.
+write, the FIFO fills and the ingress drops lines with ``FULL``. After
+``WINDOW`` is raised from W0 to W1, offsets W0 to W1 - 1 may read the line 64
+later than the one they address until W1 - W0 line waits have passed, and
+``LOST`` does not show it.
 
 Sequencer
 ---------
@@ -579,7 +585,9 @@ Writing ``RUN`` to 1 while the sequencer is halted starts the program at
 ``RUN`` and halts. Writing ``RUN`` to 0 while a program runs pauses it through the
 stall loop, and writing 1 again resumes it. ``STATUS`` shows running while a
 started program has ``RUN`` at 1, halted before a start and after ``HALT``,
-and neither while paused.
+and neither while paused. A pause that meets the ``HALT`` lets the program
+halt. Read ``STATUS``, and write ``RUN`` to 1 only if it shows neither running
+nor halted.
 
 The instruction link writes a word into the store only in a cycle without a
 fetch, so a running program starves it except while the fetch queue is full.
@@ -608,16 +616,21 @@ A block requests a stall while any of these holds:
 
 ``WAIT`` and ``HALT`` issue NOPs for their first two cycles whatever the stall
 input says, so that the requests that they raise reach every block before any
-block leaves them. A ``WAIT`` ends in the first cycle after those two in which
-``array_stall_in`` is 0, and the next instruction issues in that cycle.
-``array_stall_out`` is 1 during and after a core reset until the block runs.
+block leaves them. A ``WAIT`` or ``HALT`` starts them in the cycle after the
+instruction before it issues, even when ``array_stall_in`` is 1 then, and after
+a ``WAIT`` in the cycle in which that ``WAIT`` ends. Otherwise it starts in its
+first cycle with ``array_stall_in`` at 0. A ``WAIT`` ends in the first cycle
+after those two in which ``array_stall_in`` is 0, and the next instruction
+issues in that cycle. ``array_stall_out`` is 1 during and after a core reset
+until the block runs.
 
 Egress
 ------
 
 ``OUT`` captures the A byte and the output flag of every PE. The captures of
-the four partitions reach the egress packer together, about eight cycles after
-the decoder register, as one capture set with the line base at issue.
+the four partitions reach the egress packer together, six cycles after the
+decoder register (seven after issue), as one capture set with the line base at
+issue.
 
 The packer sends each set as a header beat and then the bytes of the flagged
 PEs, compacted in PE order:
@@ -654,11 +667,14 @@ takes one at issue and the packer returns it after the last beat of that set.
 The request of cycle ``t`` counts the sets that remain after that cycle's
 issue, and the stall takes effect in ``t + 2``, so one more ``OUT`` can issue
 in ``t + 1``. Requesting when fewer than two sets would remain keeps a set for
-it. A capture reaches the packer about eight cycles after issue and its set
-returns about seven cycles after that, so the two further sets keep the
-packer busy while the next captures travel. Sets with many flagged PEs stream
-at about 0.85 beats per cycle. A set with no flagged PE is one header beat, and
-such sets leave at about one every five cycles, limited by the credit loop.
+it. A capture reaches the packer seven cycles after issue, and the packer
+offers its header seven cycles after that. A set returns in the cycle after
+its last beat is taken, so a set of five beats returns twelve cycles after its
+capture arrives. With ``egress_ready`` at 1, a loop of ``REPEAT 255; OUT`` with
+every PE flagged streams 0.77 beats per cycle (1,540 beats in 2,000 cycles).
+A set with no flagged PE is one header beat, and such sets leave about one
+every 4.5 cycles, limited by the credit loop. These figures come from the
+egress timing probe (``make probe-egress``).
 
 Register port
 -------------
