@@ -92,6 +92,64 @@ Records of the runs that decided something follow the table.
      - 0
      - 0
      - 78.8% with the partitions
+   * - release-1.3, first run
+     - ``pe_cluster``
+     - routed, sign-off PASS with the release bars, clean checkout of 51786df
+     - +68.1
+     - 0
+     - +8.3 (FF)
+     -
+     - 0
+     - 4,435 um2 cells, 627 spare cells of 31,081
+   * - release-1.3, first run
+     - ``vision_array``
+     - routed, ECO, sign-off FAIL on the record check alone (excepted
+       endpoints 718 against signoff-8's 670), clean checkout of 51786df;
+       stopped before the project checks
+     - +116.9
+     - 0
+     - +11.3 (FF)
+     -
+     - 0
+     - 4,802 um2 cells, 605 spare cells of 31,644
+   * - signoff-9
+     - ``pe_cluster``
+     - whole sign-off with ``--record`` on the first run's layouts, PASS
+     - +68.1
+     - 0
+     - +8.3 (FF)
+     -
+     - 0
+     - 4,435 um2 cells
+   * - signoff-9
+     - ``vision_array``
+     - whole sign-off with ``--record`` on the first run's layouts and the
+       extra long bench, PASS
+     - +116.9
+     - 0
+     - +11.3 (FF)
+     -
+     - 0
+     - 4,802 um2 cells
+   * - release-1.3
+     - ``pe_cluster``
+     - routed, sign-off PASS with the release bars, clean checkout of bceb41b
+     - +68.1
+     - 0
+     - +8.3 (FF)
+     -
+     - 0
+     - 4,435 um2 cells, 627 spare cells of 31,081
+   * - release-1.3
+     - ``vision_array``
+     - routed, ECO (no change), sign-off PASS with the release bars, clean
+       checkout of bceb41b
+     - +116.9
+     - 0
+     - +11.3 (FF)
+     -
+     - 0
+     - 4,802 um2 cells, 605 spare cells of 31,644
 
    * - signoff-3
      - ``pe_cluster``
@@ -378,3 +436,5 @@ Records
    signoff-8
    eco-trial-1.2
    release-1.2
+   signoff-9
+   release-1.3
