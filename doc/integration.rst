@@ -15,7 +15,7 @@ The behaviour behind the ports is given in the *Vision processor array
 specification*, and the ports, registers and handshakes in the *Vision
 processor array interface*. A figure of the layout names the run that made it,
 as in the run table. The figures of the current layout come from the
-release 1.1 run and are collected in the table of figures near the end.
+release 1.3 run and are collected in the table of figures near the end.
 
 Outline and pins
 ----------------
@@ -544,10 +544,10 @@ outlines.
 Figures of the current layout
 -----------------------------
 
-The figures come from the release 1.1 run (commit 21f7312), one ``make
+The figures come from the release 1.3 run (commit bceb41b), one ``make
 signoff SIGNOFF_ARGS=--release`` from a clean checkout; the recording run
-signoff-7 (commit a62acd3) gave the same figures. Release 1.0's figures are in
-its run record (*release-1.0*).
+signoff-9 gave the same sign-off figures. Earlier releases' figures are in
+their run records.
 
 .. list-table::
    :header-rows: 1
@@ -563,34 +563,34 @@ its run record (*release-1.0*).
      - 61,541.6 um2
    * - setup slack at SS, derated
      - 0 ps or more
-     - +66.4 ps partition, +115.8 ps top
+     - +68.1 ps partition, +116.9 ps top
    * - hold slack at FF, derated
      - 0 ps or more
-     - +9.2 ps partition, +4.3 ps top
+     - +8.3 ps partition, +11.3 ps top
    * - flat timing across both levels, every mode and corner
      - 0 ps or more
-     - setup +66.4 ps, hold +9.2 ps
+     - setup +68.1 ps, hold +10.1 ps
    * - core clock insertion, flat, without derates
      - 595 ps
-     - 326.0 ps at most (SS)
+     - 327.6 ps at most (SS)
    * - core clock skew, flat, without derates
      - 100 ps
-     - 42.0 ps at most (FF)
+     - 43.6 ps at most (FF)
    * - clock wire above the leaf buffers on its trunk layers
      - 95% or more
-     - 97.6% of 2,976 um partition, 97.1% of 2,343 um top
+     - 98.1% of 3,043 um partition, 97.6% of 2,193 um top
    * - static drop, partition, ``VDD``
      - 0.6%
      - 0.22%
    * - static drop, top
      - 1.4%
-     - 0.88% ``VDD``, 0.79% ``VSS``, at the middle of the partitions
+     - 0.89% ``VDD``, 0.80% ``VSS``, at the middle of the partitions
    * - static drop, top, FIFO SRAMs at 1.5 times their power
      - 1.4%
-     - 0.88% ``VDD``, 1.04% ``VSS`` at the east FIFO SRAM (``make ir-sensitivity``)
+     - 0.89% ``VDD``, 1.03% ``VSS`` at the east FIFO SRAM (``make ir-sensitivity``)
    * - power on the workload, estimate
      -
-     - 18.5 mW partition, 102.7 mW block
+     - 18.6 mW partition, 103.3 mW block
    * - DRC, LVS
      - clean
      - 0 and LVS passes at both levels
@@ -599,10 +599,11 @@ Limits of the kit's checks
 --------------------------
 
 The sign-off command runs the DRC deck on a draw of windows of each die: 36 of
-the partition's 98 and 130 of the top's 646 in the release 1.1 run. Further
-draws on the same GDS files, listed in the run record *release-1.1* (section
-Extra DRC draws), took 89 of the partition's 98 windows and 298 of the top's
-646 together; windows that no draw took were not checked.
+the partition's 98 and 130 of the top's 646 in the release 1.3 run. Further
+draws on release 1.1's GDS files, listed in the run record *release-1.1*
+(section Extra DRC draws), took 89 of the partition's 98 windows and 298 of
+the top's 646 together; none were made on release 1.3's, and windows that no
+draw took were not checked.
 
 The sign-off's ASAP7 decks have no antenna rules and no device-level LVS
 (*Vision processor array*, section Open items). No antenna check was therefore

@@ -965,14 +965,13 @@ ends of its supply bars (run route-1). The
 exchange pins are on the west and east edges at the height of the partitions'
 exchange pins. All other pins are on the south edge.
 
-The top's own logic synthesized to 24,906 cells (run route-1), against
-the plan's estimate of 14,000, and to 24,899 since release 1.0. The egress
-packer takes about two thirds of them, with its four capture sets of 576 bits
-and its beat queue: by ``make count-units`` on release 1.1's layout, 16,975
-of the 24,142 synthesized cells that the layout keeps, and 20,193 of the
-top's 30,547 placed cells (run release-1.1). The line numbering of dropped
-lines added about 1,100 (23,798 in run signoff-4). The count stays within the
-specification's size limit for the top.
+The top's own logic synthesizes to 25,177 cells in release 1.3 (run
+release-1.3), against the plan's estimate of 14,000. The egress packer takes
+about two thirds of them, with its four capture sets of 576 bits and its
+beat queue: by ``make count-units`` on release 1.3's layout, 17,031 of the
+24,594 synthesized cells that the layout keeps, and 20,358 of the top's
+31,644 placed cells. The count stays within the specification's size limit
+for the top.
 
 The die is 332.0 x 185.2 um: two margins of 1.08 um, the store (20.33 um),
 four partitions (69.27 um each) and five channels of 6.48 um across, and the
@@ -1390,7 +1389,7 @@ clock or chain, and scan tests it.
 Counts and distances
 ~~~~~~~~~~~~~~~~~~~~
 
-The layout of run release-1.2 gives these counts, with placed cells counted
+The layout of run release-1.3 gives these counts, with placed cells counted
 without fill and tap cells and with the spares (``make count-units``):
 
 .. list-table::
@@ -1411,18 +1410,18 @@ without fill and tap cells and with the spares (``make count-units``):
      - 2.02%
      - 83.1 um2, 1.9% of 4,435 um2
    * - ``vision_array``, own level
-     - 6,310
-     - 53 (43 on ``clk_core``, 7 on ``clk_pix``, 3 on ``clk_reg``)
-     - 583
-     - 31,262
-     - 1.86%
-     - 77.3 um2, 1.6% of 4,727 um2
+     - 6,400
+     - 55 (47 on ``clk_core``, 6 on ``clk_pix``, 2 on ``clk_reg``)
+     - 605
+     - 31,644
+     - 1.91%
+     - 80.2 um2, 1.7% of 4,802 um2
    * - block
      -
-     - 281
-     - 3,091
-     - 155,586
-     - 1.99%
+     - 283
+     - 3,113
+     - 155,968
+     - 2.00%
      -
 
 The spares are part of each level's placed cells and of the block's total,
@@ -1430,7 +1429,7 @@ which stays measured against the requirement's 118,000 cells. ``make
 count-units`` lists them as a unit of their own.
 
 The largest straight-line distances from a register to the nearest spare
-cell on the routed layouts of run release-1.2 (``make check-spares``, which
+cell on the routed layouts of run release-1.3 (``make check-spares``, which
 fails above 15 um):
 
 .. list-table::
@@ -1447,20 +1446,20 @@ fails above 15 um):
      - 10.40 um
      - 11.48 um (``nand2``)
    * - ``vision_array``, ``clk_core``
-     - 5,991
-     - 86
-     - 11.34 um
-     - 12.43 um (``buf``)
+     - 6,007
+     - 94
+     - 10.45 um
+     - 11.98 um (``nand2``)
    * - ``vision_array``, ``clk_pix``
-     - 232
-     - 14
-     - 10.59 um
-     - 10.64 um (``inv``)
-   * - ``vision_array``, ``clk_reg``
-     - 87
-     - 6
+     - 304
+     - 12
      - 9.59 um
-     - 10.91 um (``nor2``)
+     - 9.86 um (``andor``)
+   * - ``vision_array``, ``clk_reg``
+     - 89
+     - 4
+     - 9.49 um
+     - 10.34 um (``buf``)
 
 Power
 -----
