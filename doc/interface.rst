@@ -508,8 +508,10 @@ Reset of one domain
        ``egress_valid`` 0; the FIFO is empty and the pixel side drops what
        arrives; a register access in flight is dropped without an
        acknowledge; every control register returns to its reset value.
-     - ``reg_rdata`` is 0 until the next acknowledge. ``instr_ready`` rises once the three-stage synchronizer releases, and
-       the sender may then send a word in the first cycle in which it sees 1.
+     - ``reg_rdata`` is 0 from the third ``clk_reg`` edge after the reset
+       asserts until the next acknowledge. ``instr_ready`` rises once the
+       three-stage synchronizer releases, and the sender may then send a
+       word in the first cycle in which it sees 1.
        The register port takes a request once both of its sides are out of
        reset. The FIFO's write side leaves the reset at the second
        ``clk_pix`` edge after the core side does, three ``clk_core`` edges
@@ -528,6 +530,7 @@ Reset of one domain
        in flight is dropped. It may already have been made to the registers,
        but it is never acknowledged or made again. Control registers keep
        their values.
-     - ``reg_rdata`` is 0 until the next acknowledge. A request held during
+     - ``reg_rdata`` is 0 from the third ``clk_reg`` edge after the reset
+       asserts until the next acknowledge. A request held during
        the reset, or raised in the first cycle after it, is taken once both
        sides are out of reset, as a new access.

@@ -1,8 +1,9 @@
 // Testbench of long drop runs and of the read data after a reset
 // +test=drops: a program that loops on WAIT numbers a run of 4,400 lines
 // dropped with EARLY, whose count has bit 12 set, as lines that opened.
-// +test=rdata: reg_rdata reads 0 after a reset of the register or the core
-// domain until the next read is acknowledged.
+// +test=rdata: reg_rdata reads 0 from the third clk_reg edge after a reset
+// of the register or the core domain asserts until the next read is
+// acknowledged.
 `timescale 1ns / 1ps
 
 module vision_array_long_tb;
