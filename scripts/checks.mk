@@ -12,10 +12,10 @@ CHECK_CLOCK := clk_core
 ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
 
 .PHONY: project-checks check-flat-timing check-flat-parasitics check-clocks check-trunk check-floorplan-targets check-spares \
-  check-revision-ties CHECKS_ALWAYS ir-sensitivity count-instances
+  check-revision-ties check-clock-slew CHECKS_ALWAYS ir-sensitivity count-instances
 
-project-checks: check-flat-timing check-flat-parasitics check-clocks check-trunk check-floorplan-targets check-spares \
-  check-revision-ties count-instances
+project-checks: check-flat-timing check-flat-parasitics check-clocks check-clock-slew check-trunk check-floorplan-targets \
+  check-spares check-revision-ties count-instances
 
 # Run every check each time
 # The logs do not list the layouts and netlists among their prerequisites,
@@ -114,6 +114,25 @@ $(TRUNK_LOGS): $(CHECKS_DIR)/trunk/%.log: scripts/check_trunk.tcl CHECKS_ALWAYS
 	$(call check_run,$(OPENROAD),scripts/check_trunk.tcl,clock trunk layers of $*)
 
 check-trunk: $(TRUNK_LOGS)
+
+# Slew of the clock nets at each level, every mode at every corner
+# The constraints limit clock nets to 70 ps; each level is timed on its own
+# sign-off netlist and extraction, the top with the partition's views.
+BLOCK_VIEWS_$(PARTITION_DESIGN) :=
+BLOCK_VIEWS_$(TOP_DESIGN) = build/$(PARTITION_DESIGN)/final/$(PARTITION_DESIGN)_%corner%.lib
+CLOCK_SLEW_LOGS :=
+define clock_slew_check
+CLOCK_SLEW_LOGS += $(CHECKS_DIR)/clock_slew/$(1)/$(2)_$(3).log
+$(CHECKS_DIR)/clock_slew/$(1)/$(2)_$(3).log: CHECK_ENVIRONMENT = CHECK_DESIGN=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) \
+  CHECK_OUT=$(SIGNOFF_OUT_$(1)) CHECK_SDC=$(CHECK_CONSTRAINTS)/$(1)_$(2).sdc MACRO_CELLS="$(MACROS_$(1))" \
+  BLOCK_VIEWS="$(BLOCK_VIEWS_$(1))"
+$(CHECKS_DIR)/clock_slew/$(1)/$(2)_$(3).log: scripts/check_clock_slew.tcl CHECKS_ALWAYS
+	$$(call check_run,$(STA),scripts/check_clock_slew.tcl,clock slew of $(1) in $(2) at $(3))
+endef
+$(foreach level,$(CHECK_LEVELS),$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+  $(eval $(call clock_slew_check,$(level),$(mode),$(corner))))))
+
+check-clock-slew: $(CLOCK_SLEW_LOGS)
 
 # Utilization, SLVT share and channels
 # The partition's starting utilization comes from the netlist that its floorplan was sized from.
