@@ -80,6 +80,10 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUF
 export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L
 # Each SRAM clock pin gets buffers of its own of this kind.
 export CLOCK_MACRO_BUFFER = BUFx8_ASAP7_75t_L
+# Clock balancing takes back a step of a driver's size that leaves a clock
+# net with more slew than this aim (ps) on the estimates: the constraints'
+# 70 ps limit of the clock nets less the 10% slew margin of the repairs.
+export CLOCK_SLEW_AIM = 63
 # Hold repair takes the kit's hold buffers, which stay out of every other
 # repair. Its margins and the slew and capacitance margins of every repair
 # are derived in the specification. The SRAM inputs keep 2 ps more, as a hold

@@ -86,9 +86,36 @@ proc raise_buffer_gates {} {
   puts "Clock balance: $raised clock gates that drive buffers raised to ICGx2"
 }
 
+# Worst slew at the pins of a clock net, in the time unit
+proc clock_net_slew {net} {
+  set pins [get_pins -quiet -of_objects [get_nets -quiet [$net getName]]]
+  if {[llength $pins] == 0} {
+    utl::error FLW 60 "Clock net [$net getName] has no pins in the timer."
+  }
+  set worst 0.0
+  foreach pin $pins {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+# Tell whether a driver leaves its own net or the net at its input with a
+# slew above the aim (CLOCK_SLEW_AIM)
+proc clock_driver_over_aim {inst} {
+  foreach name {GCLK Y CLK A} {
+    set iterm [$inst findITerm $name]
+    if {$iterm != "NULL" && [$iterm getNet] != "NULL" && [clock_net_slew [$iterm getNet]] > $::env(CLOCK_SLEW_AIM)} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Step the cell that drives a head net one size up or down
-# Leaf buffers and clock gates move along their own ladders of sizes. Leaf
-# buffers stay strong enough to keep the clock slew of a wide leaf.
+# Leaf buffers and clock gates move along their own ladders of sizes. A step
+# that leaves the driver's net or its input net with a slew above the aim is
+# taken back, so that a leaf buffer stays strong enough for a wide leaf and a
+# larger one does not load its feed too much.
 proc step_clock_driver {net step} {
   set ladders {
     {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
@@ -112,8 +139,12 @@ proc step_clock_driver {net step} {
     set kept [$inst isDoNotTouch]
     $inst setDoNotTouch 0
     $inst swapMaster [[ord::get_db] findMaster [lindex $ladder $next]]
+    set taken [expr {![clock_driver_over_aim $inst]}]
+    if {!$taken} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+    }
     $inst setDoNotTouch $kept
-    return 1
+    return $taken
   }
   return 0
 }

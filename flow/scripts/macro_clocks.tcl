@@ -75,7 +75,8 @@ proc hang_macro_clock_pins {block pins} {
     # An SRAM clock pin carries more than a register's, so it does not join
     # a cluster, whose slew it would spoil. A far pin gets a chain of them
     # from the feed of the leaves, one every 50 um or so, so that the leaf
-    # nets carry no long wire.
+    # nets carry no long wire. The chain's first buffer stands beside the
+    # leaf buffer whose feed it taps, so that the feed carries none either.
     set dbu [$block getDbUnitsPerMicron]
     set source_net [[$best findITerm A] getNet]
     lassign [$best getLocation] x0 y0
@@ -94,7 +95,7 @@ proc hang_macro_clock_pins {block pins} {
     set master [[ord::get_db] findMaster $::env(CLOCK_MACRO_BUFFER)]
     set net $source_net
     for {set stage 1} {$stage <= $stages} {incr stage} {
-      set share [expr {double($stage) / $stages}]
+      set share [expr {$stages == 1 ? 1.0 : double($stage - 1) / $stages}]
       set name "clock_macro_buffer_[[$iterm getInst] getId]_[[$iterm getMTerm] getName]_$stage"
       set buffer [odb::dbInst_create $block $master $name]
       $buffer setLocation [expr {round($x0 + $share * ($x1 - $x0))}] [expr {round($y0 + $share * ($y1 - $y0))}]

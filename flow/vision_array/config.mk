@@ -69,9 +69,10 @@ export PRE_CTS_TCL = $(LAYOUT_SCRIPTS)/vision_array_clock_spine.tcl
 export MIN_CLK_ROUTING_LAYER = M6
 # The delay chain holds the top registers back towards the latency inside the
 # partitions, and the top registers hang on leaves of equal count. It has one
-# stage for the branch buffer on the way to the partitions and five for the
-# partitions' own trees.
-export CLOCK_DELAY_STAGES = 6
+# stage for the branch buffer on the way to the partitions, five for the
+# partitions' own trees, and one more so that the leaf buffers reach that
+# latency at sizes that keep the leaves' slew within the clock aim.
+export CLOCK_DELAY_STAGES = 7
 export CLOCK_TOP_LEAVES = 14
 
 # Hold margin of the partition inputs
