@@ -150,6 +150,25 @@ Records of the runs that decided something follow the table.
      -
      - 0
      - 4,802 um2 cells, 605 spare cells of 31,644
+   * - signoff-10
+     - ``pe_cluster``
+     - routed, whole sign-off with ``--record``, PASS; layout unchanged
+     - +68.1
+     - 0
+     - +8.3 (FF)
+     -
+     - 0
+     - 4,435 um2 cells, 627 spare cells of 31,081
+   * - signoff-10
+     - ``vision_array``
+     - routed, ECO (three buffers), whole sign-off with ``--record``, PASS;
+       clock nets at most 66.3 ps (limit 70)
+     - +144.7
+     - 0
+     - +5.9 (FF)
+     -
+     - 0
+     - 4,799 um2 cells, 605 spare cells of 31,514
 
    * - signoff-3
      - ``pe_cluster``
@@ -438,3 +457,4 @@ Records
    release-1.2
    signoff-9
    release-1.3
+   signoff-10

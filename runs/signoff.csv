@@ -16,17 +16,17 @@ pe_cluster,wire_length_um,195887
 vision_array,bench_cycles,1015
 vision_array,bench_macs_per_cycle,64
 vision_array,bench_pes_per_cluster,16
-vision_array,cell_area_um2,4802.37
+vision_array,cell_area_um2,4798.76
 vision_array,core_area_um2,60428.5
 vision_array,die_area_um2,61541.6
 vision_array,excepted_endpoints,718
 vision_array,exceptions,15
-vision_array,hold_slack_ns,0.011255
+vision_array,hold_slack_ns,0.005931
 vision_array,macs_per_pe_and_cycle,4
 vision_array,max_delays_ns,1.25
 vision_array,period_ns,1.25
-vision_array,power_mw,103.292
-vision_array,setup_slack_ns,0.116884
+vision_array,power_mw,103.293
+vision_array,setup_slack_ns,0.14467
 vision_array,synth_cells,25177
 vision_array,timed_endpoints,28478
-vision_array,wire_length_um,333239
+vision_array,wire_length_um,332619
