@@ -457,3 +457,22 @@ are the other changes that moved the design in release 1.2.
        in the same edge. The argument in this row and the crossing entries
        of the sign-off configuration; ``resets``, ``short_resets``,
        ``register_reset`` and ``restart`` pass on the changed port
+   * - R38
+     - The top's clock leaves broke the 70 ps clock limit. The balancing of
+       the leaves by cell size held the top's registers back to the
+       partitions' latency by stepping all fourteen leaf buffers down to
+       ``BUFx8``, which then drove their leaves' 21 to 23 tree buffers with
+       up to 80.5 ps of slew at SS on sign-off's extraction: 290 clock pins
+       over the limit at SS, and at TT the first buffer of the instruction
+       store's clock chain, 45 um along the west feed, at 70.7 ps. The
+       sign-off command's electrical check passed, since it does not apply
+       the constraints' clock path limit.
+     - serious
+     - A balancing step that leaves a clock net above 63 ps on the layout's
+       estimates is taken back, the delay chain below the spine has seven
+       buffers instead of six, and a far SRAM pin's clock chain starts
+       beside the leaf buffer that it taps. The project's clock slew check
+       times each level's sign-off netlist against the limit in each mode at
+       each corner.
+     - ``make check-clock-slew``, which fails on the layouts of commit
+       85bcaa7 (290 pins at SS, 1 at TT); run signoff-10

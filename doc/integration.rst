@@ -14,8 +14,8 @@ straps of each block.
 The behaviour behind the ports is given in the *Vision processor array
 specification*, and the ports, registers and handshakes in the *Vision
 processor array interface*. A figure of the layout names the run that made it,
-as in the run table. The figures of the current layout come from the
-release 1.3 run and are collected in the table of figures near the end.
+as in the run table. The figures of the current layout come from run
+signoff-10 and are collected in the table of figures near the end.
 
 Outline and pins
 ----------------
@@ -544,10 +544,10 @@ outlines.
 Figures of the current layout
 -----------------------------
 
-The figures come from the release 1.3 run (commit bceb41b), one ``make
-signoff SIGNOFF_ARGS=--release`` from a clean checkout; the recording run
-signoff-9 gave the same sign-off figures. Earlier releases' figures are in
-their run records.
+The figures come from run signoff-10 (commit 28f6106), one ``make signoff
+SIGNOFF_ARGS=--record`` without the release bars, whose top clock tree keeps
+the 70 ps clock limit. Release 1.3 (commit bceb41b) is the last release run;
+its figures and those of earlier releases are in their run records.
 
 .. list-table::
    :header-rows: 1
@@ -555,7 +555,7 @@ their run records.
    * - Figure
      - Limit
      - Measured
-   * - sign-off verdict, with the release bars
+   * - sign-off verdict
      - SIGNOFF PASS at both levels
      - PASS, PASS
    * - die area of the block
@@ -563,22 +563,25 @@ their run records.
      - 61,541.6 um2
    * - setup slack at SS, derated
      - 0 ps or more
-     - +68.1 ps partition, +116.9 ps top
+     - +68.1 ps partition, +144.7 ps top
    * - hold slack at FF, derated
      - 0 ps or more
-     - +8.3 ps partition, +11.3 ps top
+     - +8.3 ps partition, +5.9 ps top
    * - flat timing across both levels, every mode and corner
      - 0 ps or more
      - setup +68.1 ps, hold +10.1 ps
    * - core clock insertion, flat, without derates
      - 595 ps
-     - 327.6 ps at most (SS)
+     - 326.8 ps at most (SS)
    * - core clock skew, flat, without derates
      - 100 ps
-     - 43.6 ps at most (FF)
+     - 39.3 ps at most (SS)
+   * - clock net slew, every mode and corner
+     - 70 ps
+     - 52.8 ps partition, 66.3 ps top, at most (SS)
    * - clock wire above the leaf buffers on its trunk layers
      - 95% or more
-     - 98.1% of 3,043 um partition, 97.6% of 2,193 um top
+     - 98.1% of 3,043 um partition, 97.2% of 2,142 um top
    * - static drop, partition, ``VDD``
      - 0.6%
      - 0.22%
@@ -599,11 +602,11 @@ Limits of the kit's checks
 --------------------------
 
 The sign-off command runs the DRC deck on a draw of windows of each die: 36 of
-the partition's 98 and 130 of the top's 646 in the release 1.3 run. Further
-draws on release 1.1's GDS files, listed in the run record *release-1.1*
-(section Extra DRC draws), took 89 of the partition's 98 windows and 298 of
-the top's 646 together; none were made on release 1.3's, and windows that no
-draw took were not checked.
+the partition's 98 and 130 of the top's 646 in the release 1.3 run and in
+signoff-10. Further draws on release 1.1's GDS files, listed in the run
+record *release-1.1* (section Extra DRC draws), took 89 of the partition's 98
+windows and 298 of the top's 646 together; none were made on the GDS files of
+release 1.3 or signoff-10, and windows that no draw took were not checked.
 
 The sign-off's ASAP7 decks have no antenna rules and no device-level LVS
 (*Vision processor array*, section Open items). No antenna check was therefore

@@ -1038,6 +1038,19 @@ several corners gives the fast view the slow clock-to-output. The SRAM clock
 pins hang on the register tree rather than on a tree of their own. Clock nets
 have a 70 ps transition limit at every corner.
 
+Below the spine, a chain of seven buffers holds the top's leaf buffers back
+towards the partitions' latency, and the balancing of the leaves and clock
+gates by cell size takes back any step that leaves a clock net above 63 ps
+on the layout's estimates, the limit less the repairs' 10% slew margin. A
+leaf buffer therefore stays large enough for its leaf's 21 to 23 tree
+buffers. An SRAM clock pin more than 20 um from the tree hangs on a chain of
+buffers, one every 50 um or so, whose first buffer stands beside the leaf
+buffer whose feed it taps. The sign-off command's electrical check does not
+apply the constraints' clock path limit, so the project's clock slew check
+(``make check-clock-slew``) times each level's sign-off netlist on
+sign-off's extraction, in each mode at each corner, and fails on any clock
+network pin above 70 ps.
+
 Repair and margins
 ------------------
 
